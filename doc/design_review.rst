@@ -1,0 +1,218 @@
+========================
+Sorong-BST design review
+========================
+
+The plan was reviewed before any design work by working concrete cases through
+it, and the fixed plan was reviewed a second time in the same way. Each fault
+below was shown with a failing case and fixed in the Sorong-BST specification
+before the RTL was written. Rows DR-1 to DR-13 come from the first review and
+R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
+``tests/cases/``, and a check marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 26 22 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - DR-1
+     - serious
+     - Keeping inverse outputs 64 to 127 kept the wrap-around error of the
+       non-causal correction. A lower-band tone at 10.5 bins under unity taps
+       gave output 127 an error of 1.06 times the tone amplitude, while
+       outputs 32 to 95 stayed within 0.03.
+     - Outputs 32 to 95 are kept. They tile the 32-sample hop, and the latency
+       falls by 32 cycles.
+     - ``model/check_model.py``, kept samples nearest both block edges against
+       a floating-point interpolation (planned). Bench run workload,
+       bit-exact.
+     - not run yet
+   * - DR-2
+     - serious
+     - With every stage halving, a tone left the inverse FFT at 1/128 of its
+       level, and an input tone of 3 LSB rounded to zero.
+     - The output is shifted left by 7 and saturated. The noise floor that
+       the halving leaves is derived in the specification.
+     - ``model/check_model.py``, full-scale tone at its input level (planned).
+       Bench run clipped.
+     - not run yet
+   * - DR-3
+     - serious
+     - With the input at the top of the word, a clipped tone at Fs/32 brought
+       (32752, 32752) to a W\ :sup:`8` twiddle, which turned it to 46,330 on
+       one axis and wrapped. A saturated correction gave the inverse FFT the
+       same case.
+     - The input enters at bits 14 to 3, and corrected upper bins are
+       saturated to plus or minus 2\ :sup:`14`, so no magnitude exceeds
+       sqrt(2) x 2\ :sup:`14`.
+     - Bench run clipped. Word-overflow assertions in ``model/sbst_model.py``.
+     - not run yet
+   * - DR-4
+     - serious
+     - The 64 kept samples leave in 64 cycles. A sink taking one beat in two
+       filled the two-entry skid and the stall gave about 192 cycles per
+       block. A registered ``m_axis_tready`` allowed one beat in two even into
+       a ready sink.
+     - A 36-entry output FIFO whose free count drives ``advance`` one cycle
+       ahead, with ``m_axis_tready`` driving the FIFO read directly.
+     - Bench runs sink_half (cycles per block at most 128) and backpressure
+       (no sample lost or repeated).
+     - not run yet
+   * - DR-5
+     - serious if N moves
+     - The crossover mapping was fixed for N = 64. At N = 128 it paired bins
+       eight apart in frequency.
+     - Band spacing 7N/8 bins, overlap N/8 bins, eight crossover bins at every
+       (N/64)th overlap bin. N = 32 is excluded.
+     - ``model/check_model.py``, each crossover pair and combined bin lands
+       on one frequency for the chosen N (planned).
+     - not run yet
+   * - DR-6
+     - serious
+     - Lower band delayed by 31, source alternating 32-sample bursts. The
+       lower buffer filled while the upper band lacked its window, and entries
+       were freed only at the next pair start, so the shared ready never rose
+       again.
+     - Entries are freed as soon as they are read for the last time,
+       ``s_axis_tready`` needs two free entries in both buffers, and the
+       source keeps the bands within 31 samples of each other.
+     - Bench runs offset31 (31-sample bursts, offset 31 on each band in turn)
+       and workload (strict alternation).
+     - not run yet
+   * - DR-7
+     - serious
+     - With a toggle handshake, ``presetn`` alone in mid-traffic returned the
+       toggle to 0, so the core loaded default offsets mid-record or kept
+       stale values while APB read defaults, and the status shadows stayed at
+       their reset values.
+     - Four-phase handshakes that transfer only on a rising request. After
+       ``presetn`` the defaults reach the core like a write and the core
+       publishes its status again. After ``core_rst_n`` the core is sent the
+       configuration again.
+     - Bench runs core_reset and apb_reset, each with an access in the first
+       cycle after the reset.
+     - not run yet
+   * - DR-8
+     - serious
+     - A constant input for K = 16 pairs made every crossover sum zero. The
+       division gave all ones, the CORDIC angle of (0, 0) was arbitrary, and
+       these taps were used for up to 32,768 cycles.
+     - A fit is accepted only when every crossover bin's upper power sum
+       exceeds POWER_THRESHOLD. A rejected fit keeps the active bank and sets
+       FIT_REJECTED, in the model as well.
+     - Bench run fit_swap.
+     - not run yet
+   * - DR-9
+     - serious
+     - Two 64x64 macros stacked on the west edge needed 56 um against a north
+       half of about 51 um, and three 128x64 macros with their channels
+       needed about 55 um in a 24 um strip. The channels were missing from
+       the area budget.
+     - One row of eight macros flush with the north edge in four facing
+       pairs with shared 12 to 14 um channels, about 140 um long, in an
+       outline of about 167 by 104 um recomputed after the first synthesis.
+     - Floorplan script and the floorplan check in CI (macro positions,
+       orientation, channel widths, pin sides, utilization), planned.
+     - not run yet
+   * - DR-10
+     - serious
+     - Splitting each real product into two partial products put a 16x7
+       multiply with its own carry-propagate add into the first stage and one
+       add into the second, about 300 ps apart against the 120 ps balance
+       target.
+     - Stage 1 Booth-encodes and compresses each output component to
+       carry-save form, stage 2 does the carry-propagate add, stage 3 rounds.
+     - Stage-slack script on the placed design, planned.
+     - not run yet
+   * - DR-11
+     - serious
+     - One counter copy per stage still drove 64 multiplexer inputs in the
+       first forward stage and 48 at every BF2II -j control, against the
+       24-load limit.
+     - One select register per 16-bit half of a 32-bit datapath, likewise for
+       ``advance`` and bank selects, kept apart in synthesis and shared out
+       from post-placement timing.
+     - Fan-out script after placement, planned.
+     - not run yet
+   * - DR-12
+     - minor
+     - The early assembly read at 73 cycles after the first forward output
+       read combined bin 64 (upper centered bin 4) one cycle before it was
+       written, and returned the previous pair.
+     - The earliest start is 75 cycles, which saves 53 cycles, not 55. The
+       design keeps the late start and holds this in reserve.
+     - Nothing while the late start is used. Bench run workload, bit-exact,
+       if the early start is taken.
+     - not run yet
+   * - DR-13
+     - minor
+     - M6 and M8 both run east-west, so a via stack from M6 through an M7 pad
+       to M8 exists only where an M8 strap lies over an M6 strap.
+     - Every M8 strap is placed over an M6 strap.
+     - signoff grid and ir checks.
+     - not run yet
+   * - R2-1
+     - serious
+     - With offset 0 the source ran ahead until a buffer held about 126
+       entries, and samples 32n + 1 to 32n + 31 had been freed as read for
+       the last time. Raising the offset to 31 then made pair n + 1 read
+       overwritten samples.
+     - After pair n only samples up to 32n are freed, whatever the offset,
+       which still fits 127 of the 128 entries.
+     - Bench run record (offset raised from 0 to 31 with about 126 entries
+       held).
+     - not run yet
+   * - R2-2
+     - serious
+     - An offset changed after 8 pairs of a 16-pair period mixed two
+       alignments in one set of sums, so the fit matched neither.
+     - A change of either offset, of K or of FIT_ENABLE, or a record start,
+       begins a new period at a pair boundary, abandons a running fit and
+       cancels a pending swap.
+     - Bench run offset_change.
+     - not run yet
+   * - R2-3
+     - serious
+     - The first window of a record with offset 31 read 31 samples left from
+       the previous record, and a new record written behind a partial window
+       formed a pair mixing both records.
+     - Samples before index 0 read as zero, and RECORD_START empties both
+       buffers between records once no valid pair can start.
+     - Bench run record.
+     - not run yet
+   * - R2-4
+     - serious
+     - A silent lower band and an active upper band passed the power test,
+       gave every cross sum 0 and a gain quotient of 0, so taps of zero gain
+       replaced good ones and muted the upper band.
+     - A fit also needs every crossover magnitude M\ :sub:`j` >> 9 to exceed
+       CROSS_THRESHOLD.
+     - Bench run cross_zero.
+     - not run yet
+   * - R2-5
+     - serious
+     - Saturating lower bins to plus or minus 2\ :sup:`14` clipped legal
+       values. The input rotating through its corners every eight samples puts
+       (19,766, 0) into lower centered bin 40.
+     - Lower bins bypass the correction without saturation. Their magnitude
+       is already within sqrt(2) x 2\ :sup:`14`.
+     - Bench run clipped (that pattern on the lower band).
+     - not run yet
+   * - R2-6
+     - serious
+     - A core reset while the status request was high cleared the status
+       bundle while the pclk side was loading it, and a request raised again
+       at once could be missed, so the shadows could take a mix of fields.
+     - The status bundle register is not reset, and after a core reset the
+       request is held low for 64 clk_core cycles and until the synchronized
+       acknowledge is low.
+     - Bench run core_reset (status read back after the reset).
+     - not run yet
+
+One point raised in the first review was not a fault. The 64x64 register file
+has a 64-bit write mask, so one sample of a two-sample word can be written
+alone.

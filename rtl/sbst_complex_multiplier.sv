@@ -1,0 +1,257 @@
+module sbst_complex_multiplier #(
+  parameter int DATA_WIDTH = 16,
+  parameter int COEF_WIDTH = 14,
+  parameter int SHIFT = 12,
+  localparam int OUT_WIDTH = DATA_WIDTH + COEF_WIDTH + 1 - SHIFT,
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 3
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input logic clk,
+  input logic advance,
+  input logic [DATA_WIDTH-1:0] data_real,
+  input logic [DATA_WIDTH-1:0] data_imag,
+  input logic [COEF_WIDTH-1:0] next_coef_real,
+  input logic [COEF_WIDTH-1:0] next_coef_imag,
+  output logic [OUT_WIDTH-1:0] product_real,
+  output logic [OUT_WIDTH-1:0] product_imag
+);
+
+  localparam int SUM_WIDTH = DATA_WIDTH + COEF_WIDTH + 1;
+  localparam int DIGITS = (COEF_WIDTH + 1) / 2;
+  localparam int PARTIAL_WIDTH = DATA_WIDTH + 1;
+  localparam int ROWS = 2 * DIGITS + 1;
+  localparam int LAST = 2 * (DIGITS - 1);
+
+  // every partial product is stored with its sign bit inverted, which adds
+  // 2^16 per row; the constant row takes those offsets back
+  function automatic logic [SUM_WIDTH-1:0] offset_constant();
+    logic [SUM_WIDTH-1:0] total;
+    total = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      total = total - (SUM_WIDTH'(2) << (PARTIAL_WIDTH - 1 + 2 * digit));
+    end
+    return total;
+  endfunction
+
+  localparam logic [SUM_WIDTH-1:0] OFFSET = offset_constant();
+
+  logic [2*DIGITS-1:0] real_bits;
+  logic [2*DIGITS-1:0] imag_bits;
+  logic [DIGITS-1:0] real_one;
+  logic [DIGITS-1:0] real_two;
+  logic [DIGITS-1:0] real_negative;
+  logic [DIGITS-1:0] imag_one;
+  logic [DIGITS-1:0] imag_two;
+  logic [DIGITS-1:0] imag_negative;
+  logic [PARTIAL_WIDTH-1:0] a_extended;
+  logic [PARTIAL_WIDTH-1:0] b_extended;
+  logic [DIGITS-1:0][PARTIAL_WIDTH-1:0] ac_partial;
+  logic [DIGITS-1:0][PARTIAL_WIDTH-1:0] bd_partial;
+  logic [DIGITS-1:0][PARTIAL_WIDTH-1:0] ad_partial;
+  logic [DIGITS-1:0][PARTIAL_WIDTH-1:0] bc_partial;
+  logic [ROWS-1:0][SUM_WIDTH-1:0] real_rows;
+  logic [ROWS-1:0][SUM_WIDTH-1:0] imag_rows;
+  logic [SUM_WIDTH-1:0] real_sum;
+  logic [SUM_WIDTH-1:0] real_carry;
+  logic [SUM_WIDTH-1:0] imag_sum;
+  logic [SUM_WIDTH-1:0] imag_carry;
+
+  // radix-4 booth digits of the next coefficient
+  assign real_bits = (2*DIGITS)'($signed(next_coef_real));
+  assign imag_bits = (2*DIGITS)'($signed(next_coef_imag));
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_booth
+    logic real_low;
+    logic imag_low;
+
+    if (digit == 0) begin : g_first
+      assign real_low = 1'b0;
+      assign imag_low = 1'b0;
+    end else begin : g_next
+      assign real_low = real_bits[2*digit-1];
+      assign imag_low = imag_bits[2*digit-1];
+    end
+
+    assign real_one[digit] = real_bits[2*digit] ^ real_low;
+    assign real_two[digit] = (real_bits[2*digit+1] & ~real_bits[2*digit] & ~real_low) | (~real_bits[2*digit+1] & real_bits[2*digit] & real_low);
+    assign real_negative[digit] = real_bits[2*digit+1];
+    assign imag_one[digit] = imag_bits[2*digit] ^ imag_low;
+    assign imag_two[digit] = (imag_bits[2*digit+1] & ~imag_bits[2*digit] & ~imag_low) | (~imag_bits[2*digit+1] & imag_bits[2*digit] & imag_low);
+    assign imag_negative[digit] = imag_bits[2*digit+1];
+  end
+
+  // encoded coefficient, one copy per partial product group to bound the select fanout
+  logic [DIGITS-1:0] ac_one;
+  logic [DIGITS-1:0] ac_two;
+  logic [DIGITS-1:0] ac_negative;
+  logic [DIGITS-1:0] bc_one;
+  logic [DIGITS-1:0] bc_two;
+  logic [DIGITS-1:0] bc_negative;
+  logic [DIGITS-1:0] ad_one;
+  logic [DIGITS-1:0] ad_two;
+  logic [DIGITS-1:0] ad_negative;
+  logic [DIGITS-1:0] bd_one;
+  logic [DIGITS-1:0] bd_two;
+  logic [DIGITS-1:0] bd_negative;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      ac_one <= real_one;
+      ac_two <= real_two;
+      ac_negative <= real_negative;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      bc_one <= real_one;
+      bc_two <= real_two;
+      bc_negative <= real_negative;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      ad_one <= imag_one;
+      ad_two <= imag_two;
+      ad_negative <= imag_negative;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      bd_one <= imag_one;
+      bd_two <= imag_two;
+      bd_negative <= ~imag_negative;
+    end
+  end
+
+  // partial products, bd with negated digits
+  assign a_extended = PARTIAL_WIDTH'($signed(data_real));
+  assign b_extended = PARTIAL_WIDTH'($signed(data_imag));
+
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_partial
+    assign ac_partial[digit] = (({PARTIAL_WIDTH{ac_one[digit]}} & a_extended) | ({PARTIAL_WIDTH{ac_two[digit]}} & {a_extended[PARTIAL_WIDTH-2:0], 1'b0})) ^ {PARTIAL_WIDTH{ac_negative[digit]}};
+    assign bd_partial[digit] = (({PARTIAL_WIDTH{bd_one[digit]}} & b_extended) | ({PARTIAL_WIDTH{bd_two[digit]}} & {b_extended[PARTIAL_WIDTH-2:0], 1'b0})) ^ {PARTIAL_WIDTH{bd_negative[digit]}};
+    assign ad_partial[digit] = (({PARTIAL_WIDTH{ad_one[digit]}} & a_extended) | ({PARTIAL_WIDTH{ad_two[digit]}} & {a_extended[PARTIAL_WIDTH-2:0], 1'b0})) ^ {PARTIAL_WIDTH{ad_negative[digit]}};
+    assign bc_partial[digit] = (({PARTIAL_WIDTH{bc_one[digit]}} & b_extended) | ({PARTIAL_WIDTH{bc_two[digit]}} & {b_extended[PARTIAL_WIDTH-2:0], 1'b0})) ^ {PARTIAL_WIDTH{bc_negative[digit]}};
+  end
+
+  // rows: sign-inverted partial products, each with the previous digit's negation bit below it
+  for (genvar digit = 0; digit < DIGITS; digit++) begin : g_rows
+    logic [SUM_WIDTH-1:0] ac_row;
+    logic [SUM_WIDTH-1:0] bd_row;
+    logic [SUM_WIDTH-1:0] ad_row;
+    logic [SUM_WIDTH-1:0] bc_row;
+
+    assign ac_row[2*digit+PARTIAL_WIDTH-1:2*digit] = {~ac_partial[digit][PARTIAL_WIDTH-1], ac_partial[digit][PARTIAL_WIDTH-2:0]};
+    assign bd_row[2*digit+PARTIAL_WIDTH-1:2*digit] = {~bd_partial[digit][PARTIAL_WIDTH-1], bd_partial[digit][PARTIAL_WIDTH-2:0]};
+    assign ad_row[2*digit+PARTIAL_WIDTH-1:2*digit] = {~ad_partial[digit][PARTIAL_WIDTH-1], ad_partial[digit][PARTIAL_WIDTH-2:0]};
+    assign bc_row[2*digit+PARTIAL_WIDTH-1:2*digit] = {~bc_partial[digit][PARTIAL_WIDTH-1], bc_partial[digit][PARTIAL_WIDTH-2:0]};
+
+    if (2*digit+PARTIAL_WIDTH < SUM_WIDTH) begin : g_high
+      assign ac_row[SUM_WIDTH-1:2*digit+PARTIAL_WIDTH] = '0;
+      assign bd_row[SUM_WIDTH-1:2*digit+PARTIAL_WIDTH] = '0;
+      assign ad_row[SUM_WIDTH-1:2*digit+PARTIAL_WIDTH] = '0;
+      assign bc_row[SUM_WIDTH-1:2*digit+PARTIAL_WIDTH] = '0;
+    end
+
+    if (digit == 1) begin : g_low_second
+      assign ac_row[1:0] = {1'b0, ac_negative[0]};
+      assign bd_row[1:0] = {1'b0, bd_negative[0]};
+      assign ad_row[1:0] = {1'b0, ad_negative[0]};
+      assign bc_row[1:0] = {1'b0, bc_negative[0]};
+    end else if (digit > 1) begin : g_low
+      assign ac_row[2*digit-1:0] = {{(2*digit-1){1'b0}}, ac_negative[digit-1]} << (2*digit-2);
+      assign bd_row[2*digit-1:0] = {{(2*digit-1){1'b0}}, bd_negative[digit-1]} << (2*digit-2);
+      assign ad_row[2*digit-1:0] = {{(2*digit-1){1'b0}}, ad_negative[digit-1]} << (2*digit-2);
+      assign bc_row[2*digit-1:0] = {{(2*digit-1){1'b0}}, bc_negative[digit-1]} << (2*digit-2);
+    end
+
+    assign real_rows[2*digit] = ac_row;
+    assign real_rows[2*digit+1] = bd_row;
+    assign imag_rows[2*digit] = ad_row;
+    assign imag_rows[2*digit+1] = bc_row;
+  end
+
+  // the two last negation bits share one weight, so they enter the constant row as a two-bit sum
+  assign real_rows[ROWS-1] = OFFSET | (SUM_WIDTH'({ac_negative[DIGITS-1] & bd_negative[DIGITS-1], ac_negative[DIGITS-1] ^ bd_negative[DIGITS-1]}) << LAST);
+  assign imag_rows[ROWS-1] = OFFSET | (SUM_WIDTH'({ad_negative[DIGITS-1] & bc_negative[DIGITS-1], ad_negative[DIGITS-1] ^ bc_negative[DIGITS-1]}) << LAST);
+
+  sbst_carry_save_tree #(
+    .ROWS(ROWS),
+    .WIDTH(SUM_WIDTH)
+  ) u_real_tree (
+    .rows(real_rows),
+    .sum(real_sum),
+    .carry(real_carry)
+  );
+
+  sbst_carry_save_tree #(
+    .ROWS(ROWS),
+    .WIDTH(SUM_WIDTH)
+  ) u_imag_tree (
+    .rows(imag_rows),
+    .sum(imag_sum),
+    .carry(imag_carry)
+  );
+
+  // stage 1: booth selection and carry-save
+  logic [SUM_WIDTH-1:0] real_sum_q;
+  logic [SUM_WIDTH-1:0] real_carry_q;
+  logic [SUM_WIDTH-1:0] imag_sum_q;
+  logic [SUM_WIDTH-1:0] imag_carry_q;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      real_sum_q <= real_sum;
+      real_carry_q <= real_carry;
+      imag_sum_q <= imag_sum;
+      imag_carry_q <= imag_carry;
+    end
+  end
+
+  // stage 2: carry-propagate add
+  logic [SUM_WIDTH-1:0] real_total;
+  logic [SUM_WIDTH-1:0] imag_total;
+  logic [OUT_WIDTH-1:0] real_quotient_q;
+  logic [OUT_WIDTH-1:0] imag_quotient_q;
+  logic real_half_q;
+  logic imag_half_q;
+  logic real_sticky_q;
+  logic imag_sticky_q;
+
+  assign real_total = real_sum_q + real_carry_q;
+  assign imag_total = imag_sum_q + imag_carry_q;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      real_quotient_q <= real_total[SUM_WIDTH-1:SHIFT];
+      imag_quotient_q <= imag_total[SUM_WIDTH-1:SHIFT];
+      real_half_q <= real_total[SHIFT-1];
+      imag_half_q <= imag_total[SHIFT-1];
+      real_sticky_q <= |real_total[SHIFT-2:0];
+      imag_sticky_q <= |imag_total[SHIFT-2:0];
+    end
+  end
+
+  // stage 3: round half to even
+  logic real_round_up;
+  logic imag_round_up;
+
+  assign real_round_up = real_half_q & (real_sticky_q | real_quotient_q[0]);
+  assign imag_round_up = imag_half_q & (imag_sticky_q | imag_quotient_q[0]);
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      product_real <= real_quotient_q + OUT_WIDTH'(real_round_up);
+      product_imag <= imag_quotient_q + OUT_WIDTH'(imag_round_up);
+    end
+  end
+
+endmodule

@@ -1,0 +1,227 @@
+module sbst_inverse_fft #(
+  /* verilator lint_off UNUSEDPARAM */
+  localparam int LATENCY = 143
+  /* verilator lint_on UNUSEDPARAM */
+) (
+  input logic clk,
+  input logic rst_n,
+  input logic advance,
+  input logic [31:0] in_data,
+  input logic in_first,
+  input logic in_valid,
+  output logic [31:0] out_data,
+  output logic out_first,
+  output logic out_valid
+);
+
+  logic [31:0] data [11];
+  logic first [11];
+  logic tag [11];
+
+  assign data[0] = in_data;
+  assign first[0] = in_first;
+  assign tag[0] = in_valid;
+
+  // radix-2^2 decimation in time, bit-reversed input
+  sbst_sdf_stage #(
+    .DELAY(1),
+    .TAG_WIDTH(1)
+  ) u_stage1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[0]),
+    .in_first(first[0]),
+    .in_tag(tag[0]),
+    .out_data(data[1]),
+    .out_first(first[1]),
+    .out_tag(tag[1])
+  );
+
+  sbst_sdf_stage #(
+    .DELAY(2),
+    .ROTATION(2),
+    .ROTATION_BIT(0),
+    .TAG_WIDTH(1)
+  ) u_stage2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[1]),
+    .in_first(first[1]),
+    .in_tag(tag[1]),
+    .out_data(data[2]),
+    .out_first(first[2]),
+    .out_tag(tag[2])
+  );
+
+  logic [13:0] twiddle1_real;
+  logic [13:0] twiddle1_imag;
+
+  sbst_twiddle_inverse_w128 u_table1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .first(first[2]),
+    .next_real(twiddle1_real),
+    .next_imag(twiddle1_imag)
+  );
+
+  sbst_twiddle_stage #(
+    .TAG_WIDTH(1)
+  ) u_twiddle1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[2]),
+    .in_first(first[2]),
+    .in_tag(tag[2]),
+    .next_real(twiddle1_real),
+    .next_imag(twiddle1_imag),
+    .out_data(data[3]),
+    .out_first(first[3]),
+    .out_tag(tag[3])
+  );
+
+  sbst_sdf_stage #(
+    .DELAY(4),
+    .TAG_WIDTH(1)
+  ) u_stage3 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[3]),
+    .in_first(first[3]),
+    .in_tag(tag[3]),
+    .out_data(data[4]),
+    .out_first(first[4]),
+    .out_tag(tag[4])
+  );
+
+  sbst_sdf_stage #(
+    .DELAY(8),
+    .ROTATION(2),
+    .ROTATION_BIT(2),
+    .TAG_WIDTH(1)
+  ) u_stage4 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[4]),
+    .in_first(first[4]),
+    .in_tag(tag[4]),
+    .out_data(data[5]),
+    .out_first(first[5]),
+    .out_tag(tag[5])
+  );
+
+  logic [13:0] twiddle2_real;
+  logic [13:0] twiddle2_imag;
+
+  sbst_twiddle_inverse_w32 u_table2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .first(first[5]),
+    .next_real(twiddle2_real),
+    .next_imag(twiddle2_imag)
+  );
+
+  sbst_twiddle_stage #(
+    .TAG_WIDTH(1)
+  ) u_twiddle2 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[5]),
+    .in_first(first[5]),
+    .in_tag(tag[5]),
+    .next_real(twiddle2_real),
+    .next_imag(twiddle2_imag),
+    .out_data(data[6]),
+    .out_first(first[6]),
+    .out_tag(tag[6])
+  );
+
+  sbst_sdf_stage #(
+    .DELAY(16),
+    .TAG_WIDTH(1)
+  ) u_stage5 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[6]),
+    .in_first(first[6]),
+    .in_tag(tag[6]),
+    .out_data(data[7]),
+    .out_first(first[7]),
+    .out_tag(tag[7])
+  );
+
+  sbst_sdf_stage #(
+    .DELAY(32),
+    .ROTATION(2),
+    .ROTATION_BIT(4),
+    .MEMORY("ifft_delay32"),
+    .TAG_WIDTH(1)
+  ) u_stage6 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[7]),
+    .in_first(first[7]),
+    .in_tag(tag[7]),
+    .out_data(data[8]),
+    .out_first(first[8]),
+    .out_tag(tag[8])
+  );
+
+  logic [13:0] twiddle3_real;
+  logic [13:0] twiddle3_imag;
+
+  sbst_twiddle_inverse_w8 u_table3 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .first(first[8]),
+    .next_real(twiddle3_real),
+    .next_imag(twiddle3_imag)
+  );
+
+  sbst_twiddle_stage #(
+    .TAG_WIDTH(1)
+  ) u_twiddle3 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[8]),
+    .in_first(first[8]),
+    .in_tag(tag[8]),
+    .next_real(twiddle3_real),
+    .next_imag(twiddle3_imag),
+    .out_data(data[9]),
+    .out_first(first[9]),
+    .out_tag(tag[9])
+  );
+
+  sbst_sdf_stage #(
+    .DELAY(64),
+    .MEMORY("ifft_delay64"),
+    .TAG_WIDTH(1)
+  ) u_stage7 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .advance(advance),
+    .in_data(data[9]),
+    .in_first(first[9]),
+    .in_tag(tag[9]),
+    .out_data(data[10]),
+    .out_first(first[10]),
+    .out_tag(tag[10])
+  );
+
+  assign out_data = data[10];
+  assign out_first = first[10];
+  assign out_valid = tag[10];
+
+endmodule

@@ -130,6 +130,8 @@ module sorong_bst_tb;
   int pause_max = 0;
   sink_mode_t sink_mode = SINK_ALWAYS;
   int sink_ready_percent = 100;
+  int sink_slow_percent = 100;
+  int sink_phase_cycles = 0;
   reset_mode_t reset_mode = RESET_NONE;
   bit measure_throughput = 1'b0;
   bit print_figures = 1'b0;
@@ -210,6 +212,12 @@ module sorong_bst_tb;
     return low + int'(value % (high - low + 1));
   endfunction
 
+  function automatic int sink_percent();
+    if (sink_phase_cycles > 0 && (core_cycle / sink_phase_cycles) % 2 == 1)
+      return sink_slow_percent;
+    return sink_ready_percent;
+  endfunction
+
   function automatic string now();
     return $sformatf("%0.3f ns (cycle %0d)", $realtime, core_cycle);
   endfunction
@@ -261,7 +269,11 @@ module sorong_bst_tb;
         gap_percent = 30;
         gap_max = 8;
         sink_mode = SINK_RANDOM;
-        sink_ready_percent = 60;
+        // every other phase the sink is slower than the output, so the FIFO fills and advance
+        // falls in mid-block. A steady sink at 60 % never fills it.
+        sink_ready_percent = 90;
+        sink_slow_percent = 30;
+        sink_phase_cycles = 512;
       end
       "gaps": begin
         burst_max = 8;
@@ -606,7 +618,7 @@ module sorong_bst_tb;
         SINK_HALF: m_axis_tready <= !m_axis_tready;
         default: begin
           sink_random = next_random(sink_random);
-          m_axis_tready <= pick(sink_random, 1, 100) <= sink_ready_percent;
+          m_axis_tready <= pick(sink_random, 1, 100) <= sink_percent();
         end
       endcase
 

@@ -2,9 +2,10 @@ module sbst_complex_multiplier #(
   parameter int DATA_WIDTH = 16,
   parameter int COEF_WIDTH = 14,
   parameter int SHIFT = 12,
+  parameter bit REGISTERED_OUTPUT = 1'b1,
   localparam int OUT_WIDTH = DATA_WIDTH + COEF_WIDTH + 1 - SHIFT,
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 3
+  localparam int LATENCY = REGISTERED_OUTPUT ? 3 : 2
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input logic clk,
@@ -24,10 +25,11 @@ module sbst_complex_multiplier #(
   localparam int LAST = 2 * (DIGITS - 1);
 
   // every partial product is stored with its sign bit inverted, which adds
-  // 2^16 per row; the constant row takes those offsets back
+  // 2^16 per row; the constant row takes those offsets back. It also adds half
+  // an output step, so rounding only has to clear the result bit 0 on a tie.
   function automatic logic [SUM_WIDTH-1:0] offset_constant();
     logic [SUM_WIDTH-1:0] total;
-    total = '0;
+    total = SUM_WIDTH'(1) << (SHIFT - 1);
     for (int digit = 0; digit < DIGITS; digit++) begin
       total = total - (SUM_WIDTH'(2) << (PARTIAL_WIDTH - 1 + 2 * digit));
     end
@@ -216,42 +218,63 @@ module sbst_complex_multiplier #(
     end
   end
 
-  // stage 2: carry-propagate add
-  logic [SUM_WIDTH-1:0] real_total;
-  logic [SUM_WIDTH-1:0] imag_total;
-  logic [OUT_WIDTH-1:0] real_quotient_q;
-  logic [OUT_WIDTH-1:0] imag_quotient_q;
-  logic real_half_q;
-  logic imag_half_q;
-  logic real_sticky_q;
-  logic imag_sticky_q;
+  // stage 2: low carry-propagate add and tie
+  localparam int LOW_WIDTH = SHIFT + 4;
+  localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
 
-  assign real_total = real_sum_q + real_carry_q;
-  assign imag_total = imag_sum_q + imag_carry_q;
+  logic [LOW_WIDTH:0] real_low;
+  logic [LOW_WIDTH:0] imag_low;
+  logic [LOW_WIDTH-SHIFT-1:0] real_low_q;
+  logic [LOW_WIDTH-SHIFT-1:0] imag_low_q;
+  logic real_low_carry_q;
+  logic imag_low_carry_q;
+  logic real_tie_q;
+  logic imag_tie_q;
+  logic [HIGH_WIDTH-1:0] real_high_sum_q;
+  logic [HIGH_WIDTH-1:0] real_high_carry_q;
+  logic [HIGH_WIDTH-1:0] imag_high_sum_q;
+  logic [HIGH_WIDTH-1:0] imag_high_carry_q;
+
+  assign real_low = {1'b0, real_sum_q[LOW_WIDTH-1:0]} + {1'b0, real_carry_q[LOW_WIDTH-1:0]};
+  assign imag_low = {1'b0, imag_sum_q[LOW_WIDTH-1:0]} + {1'b0, imag_carry_q[LOW_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      real_quotient_q <= real_total[SUM_WIDTH-1:SHIFT];
-      imag_quotient_q <= imag_total[SUM_WIDTH-1:SHIFT];
-      real_half_q <= real_total[SHIFT-1];
-      imag_half_q <= imag_total[SHIFT-1];
-      real_sticky_q <= |real_total[SHIFT-2:0];
-      imag_sticky_q <= |imag_total[SHIFT-2:0];
+      real_low_q <= real_low[LOW_WIDTH-1:SHIFT];
+      imag_low_q <= imag_low[LOW_WIDTH-1:SHIFT];
+      real_low_carry_q <= real_low[LOW_WIDTH];
+      imag_low_carry_q <= imag_low[LOW_WIDTH];
+      real_tie_q <= real_low[SHIFT-1:0] == '0;
+      imag_tie_q <= imag_low[SHIFT-1:0] == '0;
+      real_high_sum_q <= real_sum_q[SUM_WIDTH-1:LOW_WIDTH];
+      real_high_carry_q <= real_carry_q[SUM_WIDTH-1:LOW_WIDTH];
+      imag_high_sum_q <= imag_sum_q[SUM_WIDTH-1:LOW_WIDTH];
+      imag_high_carry_q <= imag_carry_q[SUM_WIDTH-1:LOW_WIDTH];
     end
   end
 
-  // stage 3: round half to even
-  logic real_round_up;
-  logic imag_round_up;
+  // stage 3: high add, half to even
+  logic [HIGH_WIDTH-1:0] real_high;
+  logic [HIGH_WIDTH-1:0] imag_high;
+  logic [OUT_WIDTH-1:0] real_rounded;
+  logic [OUT_WIDTH-1:0] imag_rounded;
 
-  assign real_round_up = real_half_q & (real_sticky_q | real_quotient_q[0]);
-  assign imag_round_up = imag_half_q & (imag_sticky_q | imag_quotient_q[0]);
+  assign real_high = real_high_sum_q + real_high_carry_q + HIGH_WIDTH'(real_low_carry_q);
+  assign imag_high = imag_high_sum_q + imag_high_carry_q + HIGH_WIDTH'(imag_low_carry_q);
+  assign real_rounded = {real_high, real_low_q[LOW_WIDTH-SHIFT-1:1], real_low_q[0] & ~real_tie_q};
+  assign imag_rounded = {imag_high, imag_low_q[LOW_WIDTH-SHIFT-1:1], imag_low_q[0] & ~imag_tie_q};
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      product_real <= real_quotient_q + OUT_WIDTH'(real_round_up);
-      product_imag <= imag_quotient_q + OUT_WIDTH'(imag_round_up);
+  // without the output register the user closes stage 3 with its own register
+  if (REGISTERED_OUTPUT) begin : g_output_register
+    always_ff @(posedge clk) begin
+      if (advance) begin
+        product_real <= real_rounded;
+        product_imag <= imag_rounded;
+      end
     end
+  end else begin : g_output_open
+    assign product_real = real_rounded;
+    assign product_imag = imag_rounded;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 module sbst_correction #(
   /* verilator lint_off UNUSEDPARAM */
-  localparam int LATENCY = 4,
+  localparam int LATENCY = 3,
   localparam int TAP_READ_LATENCY = 2
   /* verilator lint_on UNUSEDPARAM */
 ) (
@@ -96,13 +96,15 @@ module sbst_correction #(
   assign next_coef_real = (tap_arrived_real && !tap_unity) ? tap_data[13:0] : UNITY_REAL;
   assign next_coef_imag = (tap_arrived_imag && !tap_unity) ? tap_data[27:14] : UNITY_IMAG;
 
+  // the multiplier's third stage ends in the saturation register below
   logic [18:0] product_real;
   logic [18:0] product_imag;
 
   sbst_complex_multiplier #(
     .DATA_WIDTH(16),
     .COEF_WIDTH(14),
-    .SHIFT(12)
+    .SHIFT(12),
+    .REGISTERED_OUTPUT(1'b0)
   ) u_multiplier (
     .clk(clk),
     .advance(advance),
@@ -114,9 +116,9 @@ module sbst_correction #(
     .product_imag(product_imag)
   );
 
-  // bin class from the tap lead position, delayed to the multiplier output
-  logic [5:0] zero_pipe;
-  logic [5:0] upper_pipe;
+  // bin class from the tap lead position, delayed to the multiplier's third stage
+  logic [4:0] zero_pipe;
+  logic [4:0] upper_pipe;
   logic zero_real;
   logic zero_imag;
   logic upper_real;
@@ -124,24 +126,24 @@ module sbst_correction #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      zero_pipe <= {zero_pipe[4:0], (lead_natural >= 7'd60) && (lead_natural < 7'd68)};
-      upper_pipe <= {upper_pipe[4:0], lead_upper};
+      zero_pipe <= {zero_pipe[3:0], (lead_natural >= 7'd60) && (lead_natural < 7'd68)};
+      upper_pipe <= {upper_pipe[3:0], lead_upper};
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (advance) begin
-      zero_real <= zero_pipe[5];
-      upper_real <= upper_pipe[5];
+      zero_real <= zero_pipe[4];
+      upper_real <= upper_pipe[4];
     end
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (advance) begin
-      zero_imag <= zero_pipe[5];
-      upper_imag <= upper_pipe[5];
+      zero_imag <= zero_pipe[4];
+      upper_imag <= upper_pipe[4];
     end
   end
 

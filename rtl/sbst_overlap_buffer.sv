@@ -54,8 +54,10 @@ module sbst_overlap_buffer #(
 
     logic        stage_zero_low;
     logic        stage_zero_high;
-    logic        stage_bypass;
-    logic        stage_half;
+    logic        stage_bypass_low;
+    logic        stage_bypass_high;
+    logic        stage_half_low;
+    logic        stage_half_high;
     logic [23:0] stage_bypass_sample;
     logic [47:0] memory_data;
     logic [23:0] sample;
@@ -206,13 +208,27 @@ module sbst_overlap_buffer #(
 
     always_ff @(posedge clk) begin
         if (advance) begin
-            stage_bypass <= word_hit | even_hit;
-            stage_half <= read_index[0];
             stage_bypass_sample <= bypass_sample;
         end
     end
 
-    assign sample = stage_bypass ? stage_bypass_sample : (stage_half ? memory_data[47:24] : memory_data[23:0]);
+    // read selects, one copy for each 12-bit half
+    (* keep *) always_ff @(posedge clk) begin
+        if (advance) begin
+            stage_bypass_low <= word_hit | even_hit;
+            stage_half_low <= read_index[0];
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (advance) begin
+            stage_bypass_high <= word_hit | even_hit;
+            stage_half_high <= read_index[0];
+        end
+    end
+
+    assign sample[11:0] = stage_bypass_low ? stage_bypass_sample[11:0] : (stage_half_low ? memory_data[35:24] : memory_data[11:0]);
+    assign sample[23:12] = stage_bypass_high ? stage_bypass_sample[23:12] : (stage_half_high ? memory_data[47:36] : memory_data[23:12]);
 
     // outside its own window the register holds zero, so the two buffers can be ORed
     always_ff @(posedge clk) begin

@@ -196,11 +196,11 @@ APB
 ===
 
 The APB port is an APB3 slave without byte strobes, so every write is 32 bits.
-Every access has one wait state. ``apb_pready`` is low in the first cycle of
-the access phase and high in the second, and ``apb_prdata`` and
-``apb_pslverr`` are valid while ``apb_pready`` is high. ``apb_paddr[11:2]``
-selects a register, and an access with ``apb_paddr[1:0]`` not zero is treated
-as unmapped.
+Accesses have no wait states. ``apb_pready`` is a register that is high in
+every access phase once the pclk domain is out of reset. ``apb_prdata`` and
+``apb_pslverr`` are registered from the address and data of the setup phase,
+so they are valid in the access phase. ``apb_paddr[11:2]`` selects a register,
+and an access with ``apb_paddr[1:0]`` not zero is treated as unmapped.
 
 A write that is not allowed leaves every register unchanged and completes with
 ``apb_pslverr`` high. That is a write to an unmapped address or to a read-only
@@ -582,8 +582,8 @@ Register reset alone
      - ``apb_pready`` is low from when the domain enters reset until it
        leaves. An access started in the first pclk cycle after ``presetn``
        ends is held until the register file has left reset and then completes
-       normally, with at most two wait states in all. A write in it takes
-       effect like any other.
+       normally after at most two wait states. A write in it takes effect like
+       any other.
    * - RW registers and the core
      - The register file returns to its reset values. The first configuration
        transfer after the reset starts at least 16 pclk cycles after the

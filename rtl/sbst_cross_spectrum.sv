@@ -147,6 +147,7 @@ module sbst_cross_spectrum (
     end
 
     // two banks of sums: one accumulates, the other is the snapshot the fit reads
+    // bank select copies, one per 21-bit half of every field and use
     (* keep *) logic [2*FIELDS-1:0] role_accumulate;
     (* keep *) logic [2*FIELDS-1:0] role_snapshot;
     (* keep *) logic [2*FIELDS-1:0] role_tail [2];

@@ -183,7 +183,10 @@ module sbst_fit (
     logic               tap_start_odd;
     logic signed [19:0] tap_angle [2];
     logic [16:0]        tap_magnitude [2];
-    logic               tap_select;
+
+    // one copy for the magnitude and one for the angle select
+    (* keep *) logic tap_select_magnitude;
+    (* keep *) logic tap_select_angle;
 
     sbst_cordic u_cordic (
         .clk      (fit_clk),
@@ -259,15 +262,16 @@ module sbst_fit (
             cordic_y_in = 43'(snapshot_cross_imag);
             cordic_z_in = 20'sd0;
         end else begin
-            cordic_x_in = {26'd0, tap_select ? tap_magnitude[1] : tap_magnitude[0]};
+            cordic_x_in = {26'd0, tap_select_magnitude ? tap_magnitude[1] : tap_magnitude[0]};
             cordic_y_in = 43'sd0;
-            cordic_z_in = tap_select ? tap_angle[1] : tap_angle[0];
+            cordic_z_in = tap_select_angle ? tap_angle[1] : tap_angle[0];
         end
     end
 
     // registered so that the operand select does not wait for the cycle decode
     always_ff @(posedge fit_clk) begin
-        tap_select <= tap_start_even;
+        tap_select_magnitude <= tap_start_even;
+        tap_select_angle <= tap_start_even;
     end
 
     always_ff @(posedge fit_clk) begin

@@ -6,6 +6,7 @@ module sbst_cordic (
     input  logic signed [42:0] x_in,
     input  logic signed [42:0] y_in,
     input  logic signed [19:0] z_in,
+    input  logic               rotation_flip,
     output logic signed [42:0] x_out,
     output logic signed [42:0] y_out,
     output logic signed [19:0] z_out
@@ -46,14 +47,13 @@ module sbst_cordic (
     (* keep *) logic turn_y_low;
     (* keep *) logic turn_y_high;
 
-    // quadrant correction on load
+    // quadrant correction on load; in rotation the caller decides the flip a cycle early,
+    // because the angle compare ahead of the 43-bit negation did not fit one period
     logic               flip;
-    logic               rotation_flip;
     logic signed [42:0] x_load;
     logic signed [42:0] y_load;
     logic signed [19:0] z_load;
 
-    assign rotation_flip = (z_in > 20'sd262144) || (z_in < -20'sd262144);
     assign flip = vectoring ? x_in[42] : rotation_flip;
     assign x_load = flip ? -x_in : x_in;
     assign y_load = flip ? -y_in : y_in;
@@ -158,18 +158,30 @@ module sbst_cordic (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             step_shift <= 5'(ITERATIONS);
-            step_x_low <= 5'(ITERATIONS);
-            step_x_high <= 5'(ITERATIONS);
-            step_y_low <= 5'(ITERATIONS);
-            step_y_high <= 5'(ITERATIONS);
             step_add <= 5'(ITERATIONS);
         end else begin
             step_shift <= step_next;
+            step_add <= step_shift;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            step_x_low <= 5'(ITERATIONS);
+            step_x_high <= 5'(ITERATIONS);
+        end else begin
             step_x_low <= step_next;
             step_x_high <= step_next;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            step_y_low <= 5'(ITERATIONS);
+            step_y_high <= 5'(ITERATIONS);
+        end else begin
             step_y_low <= step_next;
             step_y_high <= step_next;
-            step_add <= step_shift;
         end
     end
 

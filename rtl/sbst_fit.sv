@@ -182,7 +182,9 @@ module sbst_fit (
     logic               tap_start_even;
     logic               tap_start_odd;
     logic signed [19:0] tap_angle [2];
+    logic [1:0]         tap_flip;
     logic [16:0]        tap_magnitude [2];
+    logic               cordic_flip;
 
     // one copy for the magnitude and one for the angle select
     (* keep *) logic tap_select_magnitude;
@@ -196,6 +198,7 @@ module sbst_fit (
         .x_in     (cordic_x_in),
         .y_in     (cordic_y_in),
         .z_in     (cordic_z_in),
+        .rotation_flip(cordic_flip),
         .x_out    (cordic_x),
         .y_out    (cordic_y),
         .z_out    (cordic_z)
@@ -261,10 +264,12 @@ module sbst_fit (
             cordic_x_in = 43'(snapshot_cross_real);
             cordic_y_in = 43'(snapshot_cross_imag);
             cordic_z_in = 20'sd0;
+            cordic_flip = 1'b0;
         end else begin
             cordic_x_in = {26'd0, tap_select_magnitude ? tap_magnitude[1] : tap_magnitude[0]};
             cordic_y_in = 43'sd0;
             cordic_z_in = tap_select_angle ? tap_angle[1] : tap_angle[0];
+            cordic_flip = tap_select_angle ? tap_flip[1] : tap_flip[0];
         end
     end
 
@@ -468,6 +473,7 @@ module sbst_fit (
         end
         if (prepare_round) begin
             tap_angle[prepare_set] <= phase_rounded;
+            tap_flip[prepare_set] <= ($signed(phase_rounded) > 20'sd262144) || ($signed(phase_rounded) < -20'sd262144);
             magnitude_rounded <= 25'(magnitude_scaled >>> 22) + $signed({24'd0, magnitude_up});
         end
         if (prepare_limit) begin

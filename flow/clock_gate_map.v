@@ -1,0 +1,16 @@
+(* techmap_celltype = "sbst_clock_gate" *)
+module sbst_clock_gate_to_icg (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gated_clk
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK(clk),
+        .ENA(enable),
+        .SE(test_enable),
+        .GCLK(gated_clk)
+    );
+
+endmodule

@@ -1,0 +1,52 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# clock gate wrapper onto the kit's gate, test enable on SE
+techmap -map $::env(PROJECT_DIR)/flow/clock_gate_map.v
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# The keep attribute sits on the register's wire, which does not stop opt_merge from
+# merging equal registers. Copy it onto the flip-flop cells that drive those wires.
+yosys proc
+setattr -set keep 1 a:keep w:* %i {%ci1:+[Q]} t:\$*dff* %i
+
+# coarse and fine synthesis, flat
+set synth_full_args [concat [env_var_or_empty SYNTH_ARGS] \
+  "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"]
+synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_full_args
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_full_args
+chformal -remove
+delete t:\$print
+yosys rename -wire
+opt -purge
+
+# latches
+techmap -map $::env(LATCH_MAP_FILE)
+
+# Every enable shared by enough flip-flops becomes a clock gate. SE is tied low here and
+# joined to scan_en when the flip-flops are swapped for scan flip-flops.
+clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+
+# flip-flops that clockgate rebuilt get their register names back
+yosys rename -wire
+
+# flip-flops and logic
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton \
+  -hicell {*}$::env(TIEHI_CELL_AND_PORT) \
+  -locell {*}$::env(TIELO_CELL_AND_PORT)
+if { $::env(SYNTH_INSBUF) } {
+  insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+}
+
+# reports and netlist
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v

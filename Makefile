@@ -1,0 +1,33 @@
+PYTHON ?= python3
+SIGNOFF_CONFIG := signoff/sorong_bst.toml
+SIGNOFF_JOBS ?= 6
+
+include flow/flow.mk
+include scripts/checks.mk
+include tests/sim/sim.mk
+
+.PHONY: all ci function model-check cases-check bench early own-checks
+
+all: flow-place
+
+# model and cases
+model-check:
+	$(PYTHON) model/check_model.py
+
+cases-check:
+	$(PYTHON) model/generate_cases.py --check
+
+# bench, coverage and mutants on the RTL
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+function: model-check cases-check bench
+
+# constraints and taps on the placed database
+early: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb
+
+# the project's own checks of targets that signoff does not measure
+own-checks: check-own-all check-own-selftest sim-four-state sim-scan-shift
+
+ci: function early

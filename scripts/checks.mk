@@ -1,0 +1,56 @@
+CHECKS_BUILD ?= $(CURDIR)/build/checks
+CHECK_FLOORPLAN ?= $(FLOW_RESULTS)/2_floorplan.odb
+CHECK_PLACED ?= $(FLOW_RESULTS)/3_place.odb
+CHECK_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
+CHECK_SPEF ?=
+
+CHECK_PYTHON = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PYTHONDONTWRITEBYTECODE=1 \
+	openroad -no_init -no_splash -exit -threads 4 -python
+CHECK_LIBERTY = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+CHECK_TIMING = --liberty $(CHECK_LIBERTY) \
+	--sdc constraints/sorong_bst_func.sdc --rc flow/setup.tcl \
+	--rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	$(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
+
+.PHONY: check-clock check-vt check-stages check-fanout check-utilization check-own-all check-own-selftest
+
+# targets the sign-off command does not measure
+check-clock:
+	$(CHECK_PYTHON) scripts/check_clock_tree.py $(CHECK_DATABASE) $(CHECK_TIMING)
+
+check-vt:
+	$(CHECK_PYTHON) scripts/check_vt_share.py $(CHECK_DATABASE)
+
+check-stages:
+	$(CHECK_PYTHON) scripts/check_stage_slack.py $(CHECK_DATABASE) $(CHECK_TIMING)
+
+check-fanout:
+	$(CHECK_PYTHON) scripts/check_control_fanout.py $(CHECK_PLACED)
+
+check-utilization:
+	$(CHECK_PYTHON) scripts/check_utilization.py --floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_PLACED)
+
+check-own-all: check-clock check-vt check-stages check-fanout check-utilization
+
+# Each check must fail on its bad input with exit status 1 and a FAIL line. Status 2 means
+# that the check could not run, which does not count.
+expect_fail = mkdir -p $(CHECKS_BUILD); status=0; \
+	$(CHECK_PYTHON) $(2) > $(CHECKS_BUILD)/selftest_$(1).log 2>&1 || status=$$?; \
+	grep -v STA-1212 $(CHECKS_BUILD)/selftest_$(1).log; \
+	if [ $$status -ne 1 ] || ! grep -q FAIL $(CHECKS_BUILD)/selftest_$(1).log; then \
+		echo "self-test $(1): expected FAIL with exit status 1, got $$status"; exit 1; fi; \
+	echo "self-test $(1): failed on its bad input"
+
+check-own-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/make_bad_database.py slvt $(CHECK_PLACED) $(CHECKS_BUILD)/bad_slvt.odb --amount 40
+	$(CHECK_PYTHON) scripts/make_bad_database.py loads $(CHECK_PLACED) $(CHECKS_BUILD)/bad_loads.odb --amount 60
+	$(CHECK_PYTHON) scripts/make_bad_database.py area $(CHECK_FLOORPLAN) $(CHECKS_BUILD)/bad_floorplan_area.odb --amount 58
+	$(CHECK_PYTHON) scripts/make_bad_database.py area $(CHECK_PLACED) $(CHECKS_BUILD)/bad_placed_area.odb --amount 72
+	$(CHECK_PYTHON) scripts/make_bad_database.py stage $(CHECK_PLACED) $(CHECKS_BUILD)/bad_stage.odb
+	@$(call expect_fail,clock,scripts/check_clock_tree.py $(CHECK_PLACED) $(CHECK_TIMING))
+	@$(call expect_fail,vt,scripts/check_vt_share.py $(CHECKS_BUILD)/bad_slvt.odb)
+	@$(call expect_fail,stages,scripts/check_stage_slack.py $(CHECKS_BUILD)/bad_stage.odb $(CHECK_TIMING) --max-spread-ps 10000)
+	@$(call expect_fail,fanout,scripts/check_control_fanout.py $(CHECKS_BUILD)/bad_loads.odb --max-loads 40)
+	@$(call expect_fail,floorplan_utilization,scripts/check_utilization.py --floorplan $(CHECKS_BUILD)/bad_floorplan_area.odb)
+	@$(call expect_fail,placed_utilization,scripts/check_utilization.py --placed $(CHECKS_BUILD)/bad_placed_area.odb)

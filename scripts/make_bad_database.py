@@ -1,0 +1,113 @@
+import argparse
+import re
+import sys
+
+import odb
+
+
+def read(path):
+    database = odb.dbDatabase.create()
+    if odb.read_db(database, path) is None or database.getChip() is None:
+        sys.exit(f"ERROR: cannot read {path}")
+    return database, database.getChip().getBlock()
+
+
+def master(database, name):
+    found = database.findMaster(name)
+    if found is None:
+        sys.exit(f"ERROR: no master {name}")
+    return found
+
+
+def find(block, pattern):
+    for inst in block.getInsts():
+        if re.fullmatch(pattern, inst.getName()):
+            return inst
+    sys.exit(f"ERROR: no instance matches {pattern}")
+
+
+# swap standard cells to their SLVT twins until the share reaches the given figure
+def more_slvt(database, block, percent):
+    cells = [inst for inst in block.getInsts()
+             if re.search(r"_ASAP7_75t_(L|R|SL)$", inst.getMaster().getName())
+             and inst.getMaster().getType() not in ("CORE_SPACER", "CORE_WELLTAP")]
+    wanted = int(len(cells) * percent / 100.0) + 1
+    count = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+    for inst in cells:
+        if count >= wanted:
+            break
+        name = inst.getMaster().getName()
+        if name.endswith("_SL"):
+            continue
+        twin = database.findMaster(re.sub(r"_(L|R)$", "_SL", name))
+        if twin is not None and inst.swapMaster(twin):
+            count += 1
+    print(f"{count} of {len(cells)} standard cells are SLVT")
+
+
+# hang extra buffers on the output net of one select flop
+def more_loads(database, block, loads):
+    flop = find(block, r"u_forward_fft\.u_stage1\.real_output_plus\$.*")
+    net = next(term.getNet() for term in flop.getITerms() if term.isOutputSignal() and term.getNet())
+    buffer = master(database, "BUFx2_ASAP7_75t_R")
+    x, y = flop.getLocation()
+    for index in range(loads):
+        inst = odb.dbInst_create(block, buffer, f"bad_load_{index}")
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+        inst.findITerm("A").connect(net)
+    print(f"{flop.getName()} drives {loads} more loads")
+
+
+# add placed cells until the cell area reaches the given share of the core
+def more_area(database, block, percent):
+    units = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()
+               if inst.getMaster().getType() != "CORE_SPACER")
+    filler = master(database, "BUFx16f_ASAP7_75t_R")
+    step = filler.getWidth() * filler.getHeight()
+    count = 0
+    while used < core.dx() * core.dy() * percent / 100.0:
+        inst = odb.dbInst_create(block, filler, f"bad_area_{count}")
+        inst.setLocation(core.xMin(), core.yMin())
+        inst.setPlacementStatus("PLACED")
+        used += step
+        count += 1
+    print(f"{count} cells added, {used / units ** 2:.0f} um2 in a core of "
+          f"{core.dx() * core.dy() / units ** 2:.0f} um2")
+
+
+# move one stage's registers out of the unit by name
+def lost_stage(block):
+    moved = 0
+    for inst in block.getInsts():
+        if re.match(r"u_correction\.u_multiplier\.(real|imag)_(sum|carry)_q", inst.getName()):
+            inst.rename("u_moved." + inst.getName())
+            moved += 1
+    if moved == 0:
+        sys.exit("ERROR: no carry-save register of u_correction found")
+    print(f"{moved} carry-save registers of u_correction renamed")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="bad copies of a database")
+    parser.add_argument("kind", choices=["slvt", "loads", "area", "stage"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--amount", type=float, default=0.0)
+    arguments = parser.parse_args()
+
+    database, block = read(arguments.source)
+    if arguments.kind == "slvt":
+        more_slvt(database, block, arguments.amount)
+    elif arguments.kind == "loads":
+        more_loads(database, block, int(arguments.amount))
+    elif arguments.kind == "area":
+        more_area(database, block, arguments.amount)
+    else:
+        lost_stage(block)
+    odb.write_db(database, arguments.target)
+
+
+main()

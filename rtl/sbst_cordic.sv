@@ -155,12 +155,19 @@ module sbst_cordic (
 
     assign step_next = start ? 5'd0 : step_add + {4'd0, ~step_add[4]};
 
-    always_ff @(posedge clk) begin
+    // the angle table's own copy of the step
+    (* keep *) always_ff @(posedge clk) begin
         if (!rst_n) begin
             step_shift <= 5'(ITERATIONS);
-            step_add <= 5'(ITERATIONS);
         end else begin
             step_shift <= step_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            step_add <= 5'(ITERATIONS);
+        end else begin
             step_add <= step_shift;
         end
     end

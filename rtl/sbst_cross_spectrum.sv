@@ -188,6 +188,8 @@ module sbst_cross_spectrum (
     logic signed [40:0] head_snapshot [FIELDS];
     logic signed [40:0] addend [FIELDS];
     logic signed [40:0] base [FIELDS];
+    logic signed [40:0] base_held [FIELDS];
+    logic signed [40:0] addend_held [FIELDS];
     logic signed [40:0] total [FIELDS];
 
     assign addend[CROSS_REAL] = 41'($signed(product_real));
@@ -201,7 +203,7 @@ module sbst_cross_spectrum (
         assign head_snapshot[field][40:21] = role_snapshot[2*field+1] ? ring[0][field][0][40:21] : ring[1][field][0][40:21];
         assign base[field][20:0] = pair_fresh[2*field] ? 21'd0 : head_accumulate[field][20:0];
         assign base[field][40:21] = pair_fresh[2*field+1] ? 20'd0 : head_accumulate[field][40:21];
-        assign total[field] = base[field] + addend[field];
+        assign total[field] = base_held[field] + addend_held[field];
     end
 
     assign snapshot_cross_real = head_snapshot[CROSS_REAL];
@@ -215,6 +217,32 @@ module sbst_cross_spectrum (
     assign add_step[CROSS_IMAG] = advance && pair_add && cross_tag[2];
     assign add_step[POWER] = advance && pair_add && power_tag[2];
 
+    // The 41-bit add takes a cycle of its own: the operands are held here and the ring turns
+    // one cycle later. Adds of one field come eight advancing cycles apart, so the head is
+    // never read again before that turn.
+    logic [FIELDS-1:0] add_step_held;
+
+    always_ff @(posedge clk) begin
+        for (int field = 0; field < FIELDS; field++) begin
+            if (add_step[field]) begin
+                base_held[field] <= base[field];
+                addend_held[field] <= addend[field];
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            add_step_held <= '0;
+        end else begin
+            add_step_held <= add_step;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        assert (!rst_n || (add_step & add_step_held) == '0);
+    end
+
     for (genvar bank = 0; bank < 2; bank++) begin : g_bank
         for (genvar field = 0; field < FIELDS; field++) begin : g_ring
             logic               accumulating;
@@ -222,7 +250,7 @@ module sbst_cross_spectrum (
             logic signed [40:0] tail;
 
             assign accumulating = role_accumulate[2*field] == 1'(bank);
-            assign rotate = accumulating ? add_step[field] : snapshot_next;
+            assign rotate = accumulating ? add_step_held[field] : snapshot_next;
             assign tail[20:0] = role_tail[bank][2*field] ? total[field][20:0] : ring[bank][field][0][20:0];
             assign tail[40:21] = role_tail[bank][2*field+1] ? total[field][40:21] : ring[bank][field][0][40:21];
 

@@ -5,6 +5,7 @@ SIGNOFF_JOBS ?= 6
 include flow/flow.mk
 include scripts/checks.mk
 include tests/sim/sim.mk
+include tests/units/units.mk
 
 .PHONY: all ci function model-check cases-check bench early own-checks
 
@@ -21,7 +22,7 @@ cases-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-function: model-check cases-check bench
+function: model-check cases-check unit-handshake bench
 
 # constraints and taps on the placed database
 early: flow-ci

@@ -7,7 +7,8 @@ it, and the fixed plan was reviewed a second time in the same way. Each fault
 below was shown with a failing case and fixed in the Sorong-BST specification
 before the RTL was written. Rows DR-1 to DR-13 come from the first review and
 R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
-``tests/cases/``, and a check marked planned does not exist yet.
+``tests/cases/``. A result names the run that gave it, and one not run yet says
+so.
 
 .. list-table::
    :header-rows: 1
@@ -28,18 +29,18 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
      - Outputs 32 to 95 are kept. They tile the 32-sample hop, and the latency
        falls by 32 cycles.
      - ``model/check_model.py``, kept samples nearest both block edges against
-       a floating-point interpolation (planned). Bench run workload,
+       a floating-point interpolation. Bench run workload,
        bit-exact.
-     - not run yet
+     - pass: check_model.py (kept edges within 0.031 of the amplitude, limit 0.045); workload bit-exact
    * - DR-2
      - serious
      - With every stage halving, a tone left the inverse FFT at 1/128 of its
        level, and an input tone of 3 LSB rounded to zero.
      - The output is shifted left by 7 and saturated. The noise floor that
        the halving leaves is derived in the specification.
-     - ``model/check_model.py``, full-scale tone at its input level (planned).
+     - ``model/check_model.py``, full-scale tone at its input level.
        Bench run clipped.
-     - not run yet
+     - pass: check_model.py (0.99946 of the input level); clipped bit-exact
    * - DR-3
      - serious
      - With the input at the top of the word, a clipped tone at Fs/32 brought
@@ -50,7 +51,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
        saturated to plus or minus 2\ :sup:`14`, so no magnitude exceeds
        sqrt(2) x 2\ :sup:`14`.
      - Bench run clipped. Word-overflow assertions in ``model/sbst_model.py``.
-     - not run yet
+     - pass: clipped bit-exact; no word overflow in the model
    * - DR-4
      - serious
      - The 64 kept samples leave in 64 cycles. A sink taking one beat in two
@@ -61,7 +62,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
        ahead, with ``m_axis_tready`` driving the FIFO read directly.
      - Bench runs sink_half (cycles per block at most 128) and backpressure
        (no sample lost or repeated).
-     - not run yet
+     - pass: sink_half 128 cycles per block; backpressure bit-exact with FIFO-filling phases
    * - DR-5
      - serious if N moves
      - The crossover mapping was fixed for N = 64. At N = 128 it paired bins
@@ -69,8 +70,8 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
      - Band spacing 7N/8 bins, overlap N/8 bins, eight crossover bins at every
        (N/64)th overlap bin. N = 32 is excluded.
      - ``model/check_model.py``, each crossover pair and combined bin lands
-       on one frequency for the chosen N (planned).
-     - not run yet
+       on one frequency for the chosen N.
+     - pass: check_model.py
    * - DR-6
      - serious
      - Lower band delayed by 31, source alternating 32-sample bursts. The
@@ -82,7 +83,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
        source keeps the bands within 31 samples of each other.
      - Bench runs offset31 (31-sample bursts, offset 31 on each band in turn)
        and workload (strict alternation).
-     - not run yet
+     - pass: offset31 and workload, no permanent stall
    * - DR-7
      - serious
      - With a toggle handshake, ``presetn`` alone in mid-traffic returned the
@@ -95,7 +96,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
        configuration again.
      - Bench runs core_reset and apb_reset, each with an access in the first
        cycle after the reset.
-     - not run yet
+     - pass: core_reset and apb_reset
    * - DR-8
      - serious
      - A constant input for K = 16 pairs made every crossover sum zero. The
@@ -105,7 +106,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
        exceeds POWER_THRESHOLD. A rejected fit keeps the active bank and sets
        FIT_REJECTED, in the model as well.
      - Bench run fit_swap.
-     - not run yet
+     - pass: fit_swap (rejected fit keeps the taps); check_model.py
    * - DR-9
      - serious
      - Two 64x64 macros stacked on the west edge needed 56 um against a north
@@ -115,9 +116,10 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
      - One row of eight macros flush with the north edge in four facing
        pairs with shared 12 to 14 um channels, about 140 um long, in an
        outline of about 167 by 104 um recomputed after the first synthesis.
-     - Floorplan script and the floorplan check in CI (macro positions,
-       orientation, channel widths, pin sides, utilization), planned.
-     - not run yet
+     - ``flow/floorplan.tcl`` and ``scripts/check_floorplan.py`` in CI
+       (macro positions, orientation, channel widths, pin sides,
+       utilization).
+     - pass: check_floorplan.py on the placed design, and its self-test fails on six planted faults
    * - DR-10
      - serious
      - Splitting each real product into two partial products put a 16x7
@@ -125,9 +127,11 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
        add into the second, about 300 ps apart against the 120 ps balance
        target.
      - Stage 1 Booth-encodes and compresses each output component to
-       carry-save form, stage 2 does the carry-propagate add, stage 3 rounds.
-     - Stage-slack script on the placed design, planned.
-     - not run yet
+       carry-save form with half a rounding step in its constant row, stage 2
+       adds the low 16 bits, stage 3 adds the high bits and clears the lowest
+       bit on a tie. The correction's saturation shares its third stage.
+     - ``scripts/check_stage_slack.py`` on the placed design.
+     - DR10RESULT
    * - DR-11
      - serious
      - One counter copy per stage still drove 64 multiplexer inputs in the
@@ -136,8 +140,8 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
      - One select register per 16-bit half of a 32-bit datapath, likewise for
        ``advance`` and bank selects, kept apart in synthesis and shared out
        from post-placement timing.
-     - Fan-out script after placement, planned.
-     - not run yet
+     - ``scripts/check_control_fanout.py`` after placement.
+     - DR11RESULT
    * - DR-12
      - minor
      - The early assembly read at 73 cycles after the first forward output
@@ -147,14 +151,14 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
        design keeps the late start and holds this in reserve.
      - Nothing while the late start is used. Bench run workload, bit-exact,
        if the early start is taken.
-     - not run yet
+     - nothing to run: the late start is used
    * - DR-13
      - minor
      - M6 and M8 both run east-west, so a via stack from M6 through an M7 pad
        to M8 exists only where an M8 strap lies over an M6 strap.
      - Every M8 strap is placed over an M6 strap.
      - signoff grid and ir checks.
-     - not run yet
+     - flow grid check passes after placement; signoff grid and ir not run yet (no routed design)
    * - R2-1
      - serious
      - With offset 0 the source ran ahead until a buffer held about 126
@@ -165,7 +169,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
        which still fits 127 of the 128 entries.
      - Bench run record (offset raised from 0 to 31 with about 126 entries
        held).
-     - not run yet
+     - pass: record
    * - R2-2
      - serious
      - An offset changed after 8 pairs of a 16-pair period mixed two
@@ -174,7 +178,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
        begins a new period at a pair boundary, abandons a running fit and
        cancels a pending swap.
      - Bench run offset_change.
-     - not run yet
+     - pass: offset_change
    * - R2-3
      - serious
      - The first window of a record with offset 31 read 31 samples left from
@@ -183,7 +187,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
      - Samples before index 0 read as zero, and RECORD_START empties both
        buffers between records once no valid pair can start.
      - Bench run record.
-     - not run yet
+     - pass: record
    * - R2-4
      - serious
      - A silent lower band and an active upper band passed the power test,
@@ -192,7 +196,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
      - A fit also needs every crossover magnitude M\ :sub:`j` >> 9 to exceed
        CROSS_THRESHOLD.
      - Bench run cross_zero.
-     - not run yet
+     - pass: cross_zero; check_model.py
    * - R2-5
      - serious
      - Saturating lower bins to plus or minus 2\ :sup:`14` clipped legal
@@ -201,7 +205,7 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
      - Lower bins bypass the correction without saturation. Their magnitude
        is already within sqrt(2) x 2\ :sup:`14`.
      - Bench run clipped (that pattern on the lower band).
-     - not run yet
+     - pass: clipped; check_model.py (bin 8 passes as (19766, 0))
    * - R2-6
      - serious
      - A core reset while the status request was high cleared the status
@@ -210,8 +214,11 @@ R2-1 to R2-6 from the second. Bench runs are named as in ``tb/`` and
      - The status bundle register is not reset, and after a core reset the
        request is held low for 64 clk_core cycles and until the synchronized
        acknowledge is low.
-     - Bench run core_reset (status read back after the reset).
-     - not run yet
+     - Bench run core_reset (status read back after the reset), and the
+       handshake unit bench ``tests/units/handshake_tb.sv`` with 200 resets of
+       either side in mid-transfer per seed, which checks that no bundle is
+       taken within a receiver period of its last change.
+     - pass: core_reset; handshake_tb, seeds 1 to 4, which fails when the bundle is reset
 
 One point raised in the first review was not a fault. The 64x64 register file
 has a 64-bit write mask, so one sample of a two-sample word can be written

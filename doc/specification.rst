@@ -579,7 +579,10 @@ for 16 pclk cycles and until the synchronized acknowledge is low. After
 ``core_rst_n`` ends, the status request is held low for 64 clk_core cycles and
 until the synchronized acknowledge is low. Each hold is longer than the other
 side's synchronizer delay, so the other side always sees the request low
-between two transfers. The synchronizers are ``sbst_synchronizer`` (two
+between two transfers. A receiver leaves its own reset with its acknowledge
+high and takes a bundle only after it has seen the request low. A request still
+high after a short reset may belong to a bundle that the sender is reloading,
+so taking it would risk a bundle caught while it changes. The synchronizers are ``sbst_synchronizer`` (two
 flops), and the bundles cross as qualified data without synchronizers.
 
 
@@ -618,26 +621,29 @@ been written. The figures are the plan's estimate.
    * - Assembly read
      - 2
      - 206
-   * - Correction multiply (3) and saturation (1)
-     - 4
-     - 210
+   * - Correction multiply with saturation in its last stage
+     - 3
+     - 209
    * - Inverse FFT delays (1 + 2 + ... + 64)
      - 127
-     - 337
+     - 336
    * - Inverse butterfly registers (7) and twiddle multipliers (3 x 3)
      - 16
-     - 353
+     - 352
    * - Discarded first quarter
      - 32
-     - 385
+     - 384
    * - Gain restore, saturation and register
      - 2
-     - 387
+     - 386
    * - Output FIFO, empty
      - 1
-     - 388
+     - 387
 
-The estimate of 388 cycles leaves 60 of the 448-cycle bound for pipeline
+The plan's table had a separate saturation register in the correction, which
+gave 388 cycles. Saturation now shares the multiplier's third stage, because
+that stage had the most slack of all (DR-10). The 387 cycles leave 61 of the
+448-cycle bound for pipeline
 registers added during timing closure. Any register added in one stage must
 still come out of that margin. More can be recovered by starting the assembly
 read 75 cycles after the first forward output instead of 128. The first read
@@ -723,8 +729,10 @@ Cycle time
 
 Every complex multiplier has three balanced stages. The first Booth-encodes
 and compresses each output component (ac - bd and ad + bc) to carry-save form,
-the second does the one carry-propagate add, and the third rounds half to
-even. Splitting a product into partial products instead would put nearly all
+with half a rounding step added in the constant row. The second adds the low
+16 bits and registers their carry and a tie flag, and the third adds the high
+bits with that carry and clears the result's lowest bit on a tie, which gives
+round half to even. Splitting a product into partial products instead would put nearly all
 the logic into the first stage. A register file read takes 240 ps (218 ps
 typical with a 10% derate) and goes straight into a register. The path from
 ``m_axis_tready`` to the FIFO read has about 480 ps after its 355 ps input

@@ -69,3 +69,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops, chains and clock-gate test enables are added after synthesis"
+
+# a core reset that clears the status bundle while the pclk side takes it (R2-6)
+[[fault]]
+patch = "tests/faults/status_bundle_reset.patch"
+command = "make unit-handshake"
+says = "FAIL handshake"

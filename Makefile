@@ -7,7 +7,7 @@ include scripts/checks.mk
 include tests/sim/sim.mk
 include tests/units/units.mk
 
-.PHONY: all ci function model-check cases-check bench early own-checks
+.PHONY: all ci function model-check cases-check bench early own-checks picture
 
 all: flow-place
 
@@ -32,3 +32,10 @@ early: flow-ci
 own-checks: check-own-all check-own-selftest sim-four-state sim-scan-shift
 
 ci: function early
+
+# the README's picture of the placed design
+picture:
+	mkdir -p doc/images
+	PICTURE_DATABASE=$(FLOW_RESULTS)/3_place.odb PICTURE_FILE=$(CURDIR)/doc/images/placement.png \
+		PROJECT_DIR=$(CURDIR) QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit flow/picture.tcl

@@ -11,17 +11,17 @@ CONTROL = [
     r"\w*count", r"cycle", r"index", r"step", r"record_age", r"\w*address\w*", r"\w+_pointer",
     r"read_index", r"word_index", r"pair_index", r"even_word", r"hop_base", r"free_limit",
     r"free_reads", r"zero_reads", r"fifo_free", r"tap_bin", r"tap_write_bin",
-    r"step_add", r"step_[xy]_(high|low)",
+    r"step_add", r"step_shift", r"step_[xy]_(high|low)",
     # selects
     r"\w+_(output|feedback)_(plus|minus)", r"\w+_swap", r"select_\w+", r"bank_\w+", r"write_bank",
-    r"role_\w+", r"mode_\w+", r"turn_\w+", r"tap_select_\w+", r"stage_bypass", r"stage_half",
+    r"role_\w+", r"mode_\w+", r"turn_\w+", r"tap_select_\w+", r"stage_bypass(_\w+)?", r"stage_half(_\w+)?",
     r"stage_zero_\w+", r"(ac|ad|bc|bd)_(one|two|negative)", r"band_pin",
     r"u_correction\.(zero|upper)_(real|imag|pipe)",
     # advance copies
     r"advance\w*", r"accept_enable",
     # stream flags and state
     r"\w*first\w*", r"\w*valid\w*", r"(\w+_)?tag(_\w+)?", r"aligned", r"kept_(last|write)",
-    r"pair_(add|fresh|last|restart)", r"overlap_restart", r"\w*ready\w*", r"read_active",
+    r"pair_(add|fresh|last|restart)", r"add_step_held", r"overlap_restart", r"\w*ready\w*", r"read_active",
     r"active", r"\w*enable_[ab]", r"\w+_read_start", r"tap_read", r"tap_arriv\w+",
     r"tap_pair_start", r"tap_write", r"tap_unity", r"\w*pending", r"record_(clear|done|state)",
     r"cancelled", r"accepted", r"fit_(done|cancel|accepted|rejected)", r"\w+_update",
@@ -32,7 +32,8 @@ CONTROL = [
 
 DATA = [
     r"\w*data", r"\w+_data_pin", r"\w+_sample", r"line", r"delayed", r"storage", r"ring", r"product",
-    r"product_(real|imag)", r"(real|imag)_(sum|carry|quotient|half|sticky)_q", r"lower_held",
+    r"product_(real|imag)", r"(real|imag)_(sum|carry|low|low_carry|tie|high_sum|high_carry)_q", r"lower_held",
+    r"(base|addend)_held", r"tap_flip",
     r"u_cross_spectrum\.(lower|upper)_(real|imag)", r"\w+_bundle", r"\w*threshold",
     r"\w*accum_length", r"\w*offset_(lower|upper)", r"(lower|upper)_offset", r"\w*fit_enable",
     r"fit_(alpha|beta|gain_intercept|gain_slope|target_pair)", r"\w+_pair", r"latency",

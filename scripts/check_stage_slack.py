@@ -14,7 +14,7 @@ def expected_stages():
     stages = ["u_forward_fft input"]
     stages += [f"u_forward_fft.u_stage{number}" for number in range(1, 7)]
     stages += [f"u_forward_fft.u_twiddle{number} {level}" for number in (1, 2) for level in LEVELS]
-    stages += [f"u_correction {level}" for level in LEVELS + ["saturation"]]
+    stages += [f"u_correction {level}" for level in LEVELS[:3] + ["saturation"]]
     stages += [f"u_inverse_fft.u_stage{number}" for number in range(1, 8)]
     stages += [f"u_inverse_fft.u_twiddle{number} {level}" for number in (1, 2, 3) for level in LEVELS]
     return stages
@@ -25,7 +25,7 @@ def multiplier_level(name):
         return "coefficient"
     if re.fullmatch(r"u_multiplier\.(real|imag)_(sum|carry)_q", name):
         return "carry-save"
-    if re.fullmatch(r"u_multiplier\.(real|imag)_(quotient|half|sticky)_q", name):
+    if re.fullmatch(r"u_multiplier\.(real|imag)_(low|low_carry|tie|high_sum|high_carry)_q", name):
         return "carry-propagate"
     if re.fullmatch(r"u_multiplier\.product_(real|imag)", name):
         return "rounding"
@@ -34,7 +34,8 @@ def multiplier_level(name):
 
 # A butterfly stage captures its output and its feedback from one adder, so it is one level,
 # while a multiplier has four: the Booth digits of the coefficient (after the twiddle table or
-# the tap read), carry-save, carry-propagate and rounding. Stream flags join the last level.
+# the tap read), carry-save, the low half of the add, and the high half with the rounding. In
+# the correction the last level also saturates. Stream flags join the last level.
 def stage_of(path):
     unit, _, rest = path.partition(".")
     if unit not in ("u_forward_fft", "u_correction", "u_inverse_fft"):

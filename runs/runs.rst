@@ -1,0 +1,81 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup at the slow corner and hold at the
+fast corner, in ps, with ideal clocks and placement parasitics unless the stage says
+otherwise. Area is standard cells after synthesis, register files aside. A dash means the
+stage did not produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis
+     - 823f844
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - about 10,000 (73,630 cells)
+     - 001_first_synthesis.rst
+   * - first placement
+     - before 59774ac
+     - detailed placement
+     - -90.6
+     - -8,764
+     - -12.9
+     - \-
+     - \-
+     - \-
+     - 002_placement_trials.rst
+   * - second placement
+     - 59774ac
+     - detailed placement
+     - -55.3
+     - -1,733
+     - -12.2
+     - \-
+     - \-
+     - 10,132 (74,857 cells)
+     - 002_placement_trials.rst
+   * - third placement
+     - 4018536
+     - detailed placement
+     - -119.5
+     - -9,395
+     - \-
+     - \-
+     - \-
+     - \-
+     - 002_placement_trials.rst
+   * - mutants
+     - 373ad12
+     - bench on RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 003_mutants.rst
+   * - fourth placement
+     - cf1c7d5
+     - detailed placement
+     - -27.4
+     - -27.9
+     - \-
+     - \-
+     - \-
+     - 11,079 placed (75,808 cells)
+     - 002_placement_trials.rst

@@ -7,7 +7,7 @@ include scripts/checks.mk
 include tests/sim/sim.mk
 include tests/units/units.mk
 
-.PHONY: all ci function model-check cases-check bench early own-checks picture
+.PHONY: all ci function model-check cases-check tables-check bench early own-checks picture
 
 all: flow-place
 
@@ -18,11 +18,14 @@ model-check:
 cases-check:
 	$(PYTHON) model/generate_cases.py --check
 
+tables-check:
+	$(PYTHON) rtl/gen/gen_twiddles.py --check
+
 # bench, coverage and mutants on the RTL
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-function: model-check cases-check unit-handshake bench
+function: model-check cases-check tables-check unit-handshake bench
 
 # constraints and taps on the placed database
 early: flow-ci

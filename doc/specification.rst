@@ -785,16 +785,18 @@ Figures from runs
      - Measured
    * - Cells after synthesis
      - 50,000
-     - not measured yet
+     - 75,808, of which 70,402 without buffers, ties and register files
+       (synthesis of commit cf1c7d5)
    * - Core outline
      - 167 um x 104 um
-     - not fixed yet
+     - 198.288 um x 123.930 um in a die of 200.448 um x 126.630 um, at 53.1%
+       (floorplan of commit cf1c7d5); not fixed until RTL freeze
    * - Latency constant (LATENCY)
      - 388 cycles
-     - not measured yet
+     - 387 cycles (bench workload run, commit cf1c7d5)
    * - Cycles per block, workload run
      - 128
-     - not measured yet
+     - 128 (bench workload run, commit cf1c7d5)
 
 
 Memories

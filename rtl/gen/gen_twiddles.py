@@ -8,6 +8,7 @@ the booth-encoded coefficient.
 
 import math
 import pathlib
+import sys
 
 RTL = pathlib.Path(__file__).resolve().parent.parent
 WIDTH = 14
@@ -108,9 +109,20 @@ def module_text(name, counter_bits, used, exponent_of, length, inverse):
 
 
 def main():
+    # --check compares the committed tables with fresh ones and writes nothing
+    check = "--check" in sys.argv[1:]
+    differ = 0
     for table in TABLES:
         path = RTL / f"sbst_twiddle_{table[0]}.sv"
-        path.write_text(module_text(*table))
+        text = module_text(*table)
+        if not check:
+            path.write_text(text)
+        elif not path.exists() or path.read_text() != text:
+            print(f"differs from its generator: {path.relative_to(RTL.parent)}")
+            differ += 1
+    if check:
+        print(f"{len(TABLES) - differ} passed, {differ} failed")
+        sys.exit(1 if differ else 0)
 
 
 if __name__ == "__main__":

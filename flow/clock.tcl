@@ -1,4 +1,5 @@
 set block [ord::get_db_block]
+set clock_net [$block findNet clk_core]
 
 # The tree builder would give the register files a tree of their own, clocked well ahead
 # of the registers. Their clock pins leave the clock net here and join the register tree
@@ -10,7 +11,21 @@ foreach inst [$block getInsts] {
     }
     foreach pin {rclk wclk} {
         set iterm [$inst findITerm $pin]
+        if {[$iterm getNet] ne $clock_net} {
+            error "[$inst getName]/$pin is not on clk_core"
+        }
         lappend ::register_file_clocks $iterm
         $iterm disconnect
     }
 }
+
+# ungated registers, whose leaf nets take the register files after the tree
+set ::ungated_registers {}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        lappend ::ungated_registers [$inst getName]
+    }
+}
+puts "clock tree: [llength $::register_file_clocks] register file clock pins held back,\
+    [llength $::ungated_registers] ungated registers"

@@ -7,7 +7,9 @@ FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/sorong_bst/base
 # is barred because it has no scan twin.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# serial: under a parallel make the platform's makefile asked for 2_1_floorplan.sdc
+# before the step that writes it
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -59,3 +61,19 @@ flow-ci: flow-placed-checks flow-check flow-check-selftest
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/selftest
+
+# clock tree and global route
+# ORFS's own cts and grt targets would rebuild from the RTL on its timestamps, so the
+# steps run as do- targets here and are redone when their inputs change.
+CTS_INPUTS = flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_trim.tcl flow/clock_after.tcl \
+	flow/clock_report.tcl constraints/sorong_bst_func.sdc
+GROUTE_INPUTS = flow/config.mk flow/setup.tcl flow/route_after.tcl flow/clock_report.tcl
+current = $(and $(wildcard $(FLOW_RESULTS)/$(1)),$(if $(call stale,$(1),$(2)),,yes))
+
+.PHONY: flow-cts flow-groute
+
+flow-cts: flow-place
+	$(if $(call current,4_cts.odb,$(FLOW_RESULTS)/3_place.odb $(CTS_INPUTS)),,$(ORFS) clean_cts && $(ORFS) do-cts)
+
+flow-groute: flow-cts
+	$(if $(call current,5_1_grt.odb,$(FLOW_RESULTS)/4_cts.odb $(GROUTE_INPUTS)),,$(ORFS) clean_route && $(ORFS) do-grt)

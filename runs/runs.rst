@@ -79,3 +79,13 @@ stage did not produce the figure.
      - \-
      - 11,079 placed (75,808 cells)
      - 002_placement_trials.rst
+   * - clock tree trial
+     - 59774ac
+     - clock tree, stopped in hold repair
+     - -81.1 before repair, +0.3 after setup repair
+     - \-
+     - -65.5 at FF when stopped
+     - \-
+     - \-
+     - +4.8% in hold buffers
+     - 004_clock_tree_trial.rst

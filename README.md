@@ -17,8 +17,10 @@ east edge, APB and scan on the south edge.
 ## Status
 
 The RTL, model, bench, constraints and the flow through placement are complete at full size
-(N = 64). Routing, GDS and sign-off in both modes are not done yet, so the design is **not
-signed off**. The RTL is not frozen yet.
+(N = 64), and the placed design meets its slack target. Scan chains are stitched, eight of
+them, by location. A first clock tree was built as a trial and missed its insertion, skew and
+hold targets (`runs/004_clock_tree_trial.rst`). Routing, GDS and sign-off in both modes are
+not done yet, so the design is **not signed off**, and the RTL is not frozen yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -33,7 +35,9 @@ signed off**. The RTL is not frozen yet.
 | SLVT share | at most 32% | 7.4% | fourth placement, cf1c7d5 (placed, before clock tree) |
 | Stage slack spread (DR-10) | within 120 ps | 422 ps, open (`signoff/pending`) | fourth placement, cf1c7d5 |
 | Control fan-out after placement (DR-11) | at most 24 loads | 21 loads | fourth placement, cf1c7d5 |
-| clk_core insertion delay and skew at SS | 350 ps, 80 ps | not measured (no clock tree) | |
+| Scan shift through every chain | all eight chains | pass: seven clk_core chains of 1,688 or 1,689 flops, one pclk chain of 536 | `make sim-scan-shift`, placed netlist, cf1c7d5 |
+| Four-state run, control outputs after reset | none unknown | 18 of 18 checks pass, RTL and placed netlist | `make sim-four-state`, cf1c7d5 |
+| clk_core insertion delay and skew at SS | 350 ps, 80 ps | 553.7 ps and 91.5 ps on a trial tree before repair, open | clock tree trial, 59774ac |
 | Setup and hold, every mode and corner | no violation | not measured (no routed design) | |
 | Static IR drop | 3% per rail | not measured | |
 | DRC, LVS, antennas | clean | not run | |

@@ -2,10 +2,6 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# clock gate wrapper onto the kit's gate, test enable on SE
-techmap -map $::env(PROJECT_DIR)/flow/clock_gate_map.v
-hierarchy -check -top $::env(DESIGN_NAME)
-
 # The keep attribute sits on the register's wire, which does not stop opt_merge from
 # merging equal registers. Copy it onto the flip-flop cells that drive those wires.
 yosys proc
@@ -24,9 +20,11 @@ opt -purge
 # latches
 techmap -map $::env(LATCH_MAP_FILE)
 
-# Every enable shared by enough flip-flops becomes a clock gate. SE is tied low here and
-# joined to scan_en when the flip-flops are swapped for scan flip-flops.
-clockgate -pos $::env(CLOCK_GATE_CELL) ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+# Every enable shared by enough flip-flops becomes a clock gate: the project's wrapper
+# sbst_clock_gate, which the map turns into the kit's gate (CLOCK_GATE_CELL). The test enable
+# is tied low here and joined to scan_en when the flip-flops are swapped for scan flip-flops.
+clockgate -pos sbst_clock_gate enable:clk:gated_clk -tie_lo test_enable -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
+techmap -map $::env(PROJECT_DIR)/flow/clock_gate_map.v
 
 # flip-flops that clockgate rebuilt get their register names back
 yosys rename -wire

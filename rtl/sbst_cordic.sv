@@ -1,6 +1,7 @@
 module sbst_cordic (
     input  logic               clk,
     input  logic               rst_n,
+    input  logic               enable,
     input  logic               start,
     input  logic               vectoring,
     input  logic signed [42:0] x_in,
@@ -111,18 +112,20 @@ module sbst_cordic (
     end
 
     always_ff @(posedge clk) begin
-        x_add <= x_shift;
-        y_add <= y_shift;
-        z_add <= z_step;
-        mode_add <= mode_shift;
-        x_shifted[21:0] <= step_x_low[4] ? 22'd0 : x_shifted_low_full[21:0];
-        x_shifted[42:22] <= step_x_high[4] ? 21'd0 : x_shifted_high_full[42:22];
-        y_shifted[21:0] <= step_y_low[4] ? 22'd0 : y_shifted_low_full[21:0];
-        y_shifted[42:22] <= step_y_high[4] ? 21'd0 : y_shifted_high_full[42:22];
-        turn_x_low <= turn_next;
-        turn_x_high <= turn_next;
-        turn_y_low <= turn_next;
-        turn_y_high <= turn_next;
+        if (enable) begin
+            x_add <= x_shift;
+            y_add <= y_shift;
+            z_add <= z_step;
+            mode_add <= mode_shift;
+            x_shifted[21:0] <= step_x_low[4] ? 22'd0 : x_shifted_low_full[21:0];
+            x_shifted[42:22] <= step_x_high[4] ? 21'd0 : x_shifted_high_full[42:22];
+            y_shifted[21:0] <= step_y_low[4] ? 22'd0 : y_shifted_low_full[21:0];
+            y_shifted[42:22] <= step_y_high[4] ? 21'd0 : y_shifted_high_full[42:22];
+            turn_x_low <= turn_next;
+            turn_x_high <= turn_next;
+            turn_y_low <= turn_next;
+            turn_y_high <= turn_next;
+        end
     end
 
     // add stage, turn = 1: x - (y >> i), y + (x >> i)
@@ -137,16 +140,18 @@ module sbst_cordic (
     assign y_step = y_add + $signed(y_operand) + $signed({42'd0, ~turn_y_low});
 
     always_ff @(posedge clk) begin
-        if (start) begin
-            x_shift <= x_load;
-            y_shift <= y_load;
-            z_shift <= z_load;
-            mode_shift <= vectoring;
-        end else begin
-            x_shift <= x_step;
-            y_shift <= y_step;
-            z_shift <= z_add;
-            mode_shift <= mode_add;
+        if (enable) begin
+            if (start) begin
+                x_shift <= x_load;
+                y_shift <= y_load;
+                z_shift <= z_load;
+                mode_shift <= vectoring;
+            end else begin
+                x_shift <= x_step;
+                y_shift <= y_step;
+                z_shift <= z_add;
+                mode_shift <= mode_add;
+            end
         end
     end
 
@@ -157,38 +162,46 @@ module sbst_cordic (
 
     // the angle table's own copy of the step
     (* keep *) always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            step_shift <= 5'(ITERATIONS);
-        end else begin
-            step_shift <= step_next;
+        if (enable) begin
+            if (!rst_n) begin
+                step_shift <= 5'(ITERATIONS);
+            end else begin
+                step_shift <= step_next;
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            step_add <= 5'(ITERATIONS);
-        end else begin
-            step_add <= step_shift;
+        if (enable) begin
+            if (!rst_n) begin
+                step_add <= 5'(ITERATIONS);
+            end else begin
+                step_add <= step_shift;
+            end
         end
     end
 
     (* keep *) always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            step_x_low <= 5'(ITERATIONS);
-            step_x_high <= 5'(ITERATIONS);
-        end else begin
-            step_x_low <= step_next;
-            step_x_high <= step_next;
+        if (enable) begin
+            if (!rst_n) begin
+                step_x_low <= 5'(ITERATIONS);
+                step_x_high <= 5'(ITERATIONS);
+            end else begin
+                step_x_low <= step_next;
+                step_x_high <= step_next;
+            end
         end
     end
 
     (* keep *) always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            step_y_low <= 5'(ITERATIONS);
-            step_y_high <= 5'(ITERATIONS);
-        end else begin
-            step_y_low <= step_next;
-            step_y_high <= step_next;
+        if (enable) begin
+            if (!rst_n) begin
+                step_y_low <= 5'(ITERATIONS);
+                step_y_high <= 5'(ITERATIONS);
+            end else begin
+                step_y_low <= step_next;
+                step_y_high <= step_next;
+            end
         end
     end
 

@@ -1,6 +1,7 @@
 module sbst_divider (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        enable,
     input  logic        start,
     input  logic [41:0] dividend,
     input  logic [40:0] divisor,
@@ -29,30 +30,34 @@ module sbst_divider (
     assign fits = ~difference[43];
 
     always_ff @(posedge clk) begin
-        if (start) begin
-            remainder <= {5'd0, dividend[41:5]};
-            feed <= {dividend[4:0], 14'd0};
-            divisor_held <= divisor;
-            bits <= 19'd0;
-        end else if (active) begin
-            remainder <= fits ? difference[41:0] : trial[41:0];
-            feed <= {feed[17:0], 1'b0};
-            bits <= {bits[17:0], fits};
+        if (enable) begin
+            if (start) begin
+                remainder <= {5'd0, dividend[41:5]};
+                feed <= {dividend[4:0], 14'd0};
+                divisor_held <= divisor;
+                bits <= 19'd0;
+            end else if (active) begin
+                remainder <= fits ? difference[41:0] : trial[41:0];
+                feed <= {feed[17:0], 1'b0};
+                bits <= {bits[17:0], fits};
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            active <= 1'b0;
-            count <= 5'd0;
-        end else begin
-            if (start) begin
-                active <= 1'b1;
+        if (enable) begin
+            if (!rst_n) begin
+                active <= 1'b0;
                 count <= 5'd0;
-            end else if (active) begin
-                count <= count + 5'd1;
-                if (count == 5'(STEPS - 1)) begin
-                    active <= 1'b0;
+            end else begin
+                if (start) begin
+                    active <= 1'b1;
+                    count <= 5'd0;
+                end else if (active) begin
+                    count <= count + 5'd1;
+                    if (count == 5'(STEPS - 1)) begin
+                        active <= 1'b0;
+                    end
                 end
             end
         end

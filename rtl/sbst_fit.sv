@@ -1,7 +1,6 @@
 module sbst_fit (
     input  logic               clk,
     input  logic               rst_n,
-    input  logic               scan_en,
     input  logic               snapshot_ready,
     input  logic [31:0]        snapshot_last_pair,
     input  logic signed [40:0] snapshot_cross_real,
@@ -45,18 +44,14 @@ module sbst_fit (
     } state_t;
 
     state_t state;
-    logic   fit_clk;
     logic   gate_enable;
 
-    // the registers below stop while no fit is pending
+    // The registers below stop while no fit is pending. The condition is the enable of every
+    // register of the unit, cordic and divider included, so that synthesis gives each register
+    // group one clock gate straight from clk: a gate of the unit's own in front of the groups'
+    // gates put a second gate level and its buffers on the clock path, which set the
+    // tree's insertion delay.
     assign gate_enable = (state != IDLE) || snapshot_ready || tap_write || snapshot_next || fit_done || !rst_n;
-
-    sbst_clock_gate u_clock_gate (
-        .clk        (clk),
-        .enable     (gate_enable),
-        .test_enable(scan_en),
-        .gated_clk  (fit_clk)
-    );
 
     // sequencing: bins and taps go through the cordic two at a time
     logic [5:0] cycle;
@@ -74,81 +69,83 @@ module sbst_fit (
     assign line_last = (state == LINE) && (step == 6'd41);
     assign taps_last = (state == TAPS) && (index == 6'd32) && (cycle == 6'(RESULT_DELAY + 1));
 
-    always_ff @(posedge fit_clk) begin
-        if (!rst_n) begin
-            state <= IDLE;
-            cycle <= 6'd0;
-            index <= 6'd0;
-            step <= 6'd0;
-            cancelled <= 1'b0;
-        end else begin
-            case (state)
-                IDLE: begin
-                    if (snapshot_ready) begin
-                        state <= WAIT;
-                        cancelled <= 1'b0;
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if (!rst_n) begin
+                state <= IDLE;
+                cycle <= 6'd0;
+                index <= 6'd0;
+                step <= 6'd0;
+                cancelled <= 1'b0;
+            end else begin
+                case (state)
+                    IDLE: begin
+                        if (snapshot_ready) begin
+                            state <= WAIT;
+                            cancelled <= 1'b0;
+                        end
                     end
-                end
-                WAIT: begin
-                    if (!swap_pending) begin
-                        state <= MEASURE;
-                        cycle <= 6'd0;
-                        index <= 6'd0;
+                    WAIT: begin
+                        if (!swap_pending) begin
+                            state <= MEASURE;
+                            cycle <= 6'd0;
+                            index <= 6'd0;
+                        end
                     end
-                end
-                MEASURE: begin
-                    if (measure_last && accepted) begin
-                        state <= SUMS;
-                        step <= 6'd0;
-                    end else if (measure_last) begin
-                        state <= FINISH;
-                    end else if (cycle == 6'(MEASURE_SLOT - 1)) begin
-                        cycle <= 6'd0;
-                        index <= index + 6'd1;
-                    end else begin
-                        cycle <= cycle + 6'd1;
+                    MEASURE: begin
+                        if (measure_last && accepted) begin
+                            state <= SUMS;
+                            step <= 6'd0;
+                        end else if (measure_last) begin
+                            state <= FINISH;
+                        end else if (cycle == 6'(MEASURE_SLOT - 1)) begin
+                            cycle <= 6'd0;
+                            index <= index + 6'd1;
+                        end else begin
+                            cycle <= cycle + 6'd1;
+                        end
                     end
-                end
-                SUMS: begin
-                    if (sums_last) begin
-                        state <= LINE;
-                        step <= 6'd0;
-                    end else begin
-                        step <= step + 6'd1;
+                    SUMS: begin
+                        if (sums_last) begin
+                            state <= LINE;
+                            step <= 6'd0;
+                        end else begin
+                            step <= step + 6'd1;
+                        end
                     end
-                end
-                LINE: begin
-                    if (line_last && (cancelled || fit_cancel)) begin
-                        state <= FINISH;
-                    end else if (line_last) begin
-                        state <= TAPS;
-                        cycle <= 6'd0;
-                        index <= 6'd0;
-                    end else begin
-                        step <= step + 6'd1;
+                    LINE: begin
+                        if (line_last && (cancelled || fit_cancel)) begin
+                            state <= FINISH;
+                        end else if (line_last) begin
+                            state <= TAPS;
+                            cycle <= 6'd0;
+                            index <= 6'd0;
+                        end else begin
+                            step <= step + 6'd1;
+                        end
                     end
-                end
-                TAPS: begin
-                    if (fit_cancel) begin
+                    TAPS: begin
+                        if (fit_cancel) begin
+                            state <= IDLE;
+                        end else if (taps_last) begin
+                            state <= FINISH;
+                        end else if ((index == 6'd0) && (cycle == 6'd5)) begin
+                            cycle <= 6'd0;
+                            index <= 6'd1;
+                        end else if (cycle == 6'(TAP_SLOT - 1)) begin
+                            cycle <= 6'd0;
+                            index <= index + 6'd1;
+                        end else begin
+                            cycle <= cycle + 6'd1;
+                        end
+                    end
+                    default: begin
                         state <= IDLE;
-                    end else if (taps_last) begin
-                        state <= FINISH;
-                    end else if ((index == 6'd0) && (cycle == 6'd5)) begin
-                        cycle <= 6'd0;
-                        index <= 6'd1;
-                    end else if (cycle == 6'(TAP_SLOT - 1)) begin
-                        cycle <= 6'd0;
-                        index <= index + 6'd1;
-                    end else begin
-                        cycle <= cycle + 6'd1;
                     end
+                endcase
+                if ((state != IDLE) && fit_cancel) begin
+                    cancelled <= 1'b1;
                 end
-                default: begin
-                    state <= IDLE;
-                end
-            endcase
-            if ((state != IDLE) && fit_cancel) begin
-                cancelled <= 1'b1;
             end
         end
     end
@@ -158,11 +155,13 @@ module sbst_fit (
     logic [31:0] power_limit;
     logic [31:0] cross_limit;
 
-    always_ff @(posedge fit_clk) begin
-        if ((state == IDLE) && snapshot_ready) begin
-            last_pair <= snapshot_last_pair;
-            power_limit <= power_threshold;
-            cross_limit <= cross_threshold;
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if ((state == IDLE) && snapshot_ready) begin
+                last_pair <= snapshot_last_pair;
+                power_limit <= power_threshold;
+                cross_limit <= cross_threshold;
+            end
         end
     end
 
@@ -191,8 +190,9 @@ module sbst_fit (
     (* keep *) logic tap_select_angle;
 
     sbst_cordic u_cordic (
-        .clk      (fit_clk),
+        .clk      (clk),
         .rst_n    (rst_n),
+        .enable   (gate_enable),
         .start    (cordic_start),
         .vectoring(cordic_vectoring),
         .x_in     (cordic_x_in),
@@ -205,8 +205,9 @@ module sbst_fit (
     );
 
     sbst_divider u_divider (
-        .clk     (fit_clk),
+        .clk     (clk),
         .rst_n   (rst_n),
+        .enable  (gate_enable),
         .start   (divider_start),
         .dividend(divider_dividend),
         .divisor (divider_divisor),
@@ -274,21 +275,25 @@ module sbst_fit (
     end
 
     // registered so that the operand select does not wait for the cycle decode
-    always_ff @(posedge fit_clk) begin
-        tap_select_magnitude <= tap_start_even;
-        tap_select_angle <= tap_start_even;
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            tap_select_magnitude <= tap_start_even;
+            tap_select_angle <= tap_start_even;
+        end
     end
 
-    always_ff @(posedge fit_clk) begin
-        if (measure_even) begin
-            power_even <= snapshot_power;
-        end
-        if (measure_odd) begin
-            power_odd <= snapshot_power;
-        end
-        if (result_odd) begin
-            magnitude_odd <= cordic_x[41:0];
-            power_divided <= power_odd;
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if (measure_even) begin
+                power_even <= snapshot_power;
+            end
+            if (measure_odd) begin
+                power_odd <= snapshot_power;
+            end
+            if (result_odd) begin
+                magnitude_odd <= cordic_x[41:0];
+                power_divided <= power_odd;
+            end
         end
     end
 
@@ -301,11 +306,13 @@ module sbst_fit (
     assign power_enough = power_result > power_limit;
     assign cross_enough = cordic_x[41:9] > {1'b0, cross_limit};
 
-    always_ff @(posedge fit_clk) begin
-        if ((state == WAIT) && !swap_pending) begin
-            accepted <= 1'b1;
-        end else if ((result_even || result_odd) && !(power_enough && cross_enough)) begin
-            accepted <= 1'b0;
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if ((state == WAIT) && !swap_pending) begin
+                accepted <= 1'b1;
+            end else if ((result_even || result_odd) && !(power_enough && cross_enough)) begin
+                accepted <= 1'b0;
+            end
         end
     end
 
@@ -313,13 +320,15 @@ module sbst_fit (
     logic signed [19:0] theta [8];
     logic [17:0]        gain [8];
 
-    always_ff @(posedge fit_clk) begin
-        for (int j = 0; j < 8; j++) begin
-            if ((result_even && (bin_even == 3'(j))) || (result_odd && (bin_odd == 3'(j)))) begin
-                theta[j] <= cordic_z;
-            end
-            if ((quotient_even && (bin_previous_even == 3'(j))) || (quotient_odd && (bin_previous_odd == 3'(j)))) begin
-                gain[j] <= quotient;
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            for (int j = 0; j < 8; j++) begin
+                if ((result_even && (bin_even == 3'(j))) || (result_odd && (bin_odd == 3'(j)))) begin
+                    theta[j] <= cordic_z;
+                end
+                if ((quotient_even && (bin_previous_even == 3'(j))) || (quotient_odd && (bin_previous_odd == 3'(j)))) begin
+                    gain[j] <= quotient;
+                end
             end
         end
     end
@@ -341,30 +350,32 @@ module sbst_fit (
     assign lane_value[0] = unwrapped;
     assign lane_value[1] = 24'(gain_b);
 
-    always_ff @(posedge fit_clk) begin
-        if (sums_start) begin
-            theta_previous <= 20'sd0;
-            unwrapped <= 24'sd0;
-            for (int lane = 0; lane < 2; lane++) begin
-                total[lane] <= 28'sd0;
-                weighted[lane] <= 31'sd0;
-            end
-        end else if (state == SUMS) begin
-            if (step <= 6'd7) begin
-                delta <= theta[sum_bin] - theta_previous;
-                theta_previous <= theta[sum_bin];
-                gain_a <= gain[sum_bin];
-            end
-            if ((step >= 6'd1) && (step <= 6'd8)) begin
-                unwrapped <= unwrapped + 24'(delta);
-                gain_b <= gain_a;
-            end
-            for (int lane = 0; lane < 2; lane++) begin
-                if (step >= 6'd2) begin
-                    total[lane] <= total[lane] + 28'(lane_value[lane]);
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if (sums_start) begin
+                theta_previous <= 20'sd0;
+                unwrapped <= 24'sd0;
+                for (int lane = 0; lane < 2; lane++) begin
+                    total[lane] <= 28'sd0;
+                    weighted[lane] <= 31'sd0;
                 end
-                if (step >= 6'd3) begin
-                    weighted[lane] <= weighted[lane] + 31'(total[lane]);
+            end else if (state == SUMS) begin
+                if (step <= 6'd7) begin
+                    delta <= theta[sum_bin] - theta_previous;
+                    theta_previous <= theta[sum_bin];
+                    gain_a <= gain[sum_bin];
+                end
+                if ((step >= 6'd1) && (step <= 6'd8)) begin
+                    unwrapped <= unwrapped + 24'(delta);
+                    gain_b <= gain_a;
+                end
+                for (int lane = 0; lane < 2; lane++) begin
+                    if (step >= 6'd2) begin
+                        total[lane] <= total[lane] + 28'(lane_value[lane]);
+                    end
+                    if (step >= 6'd3) begin
+                        weighted[lane] <= weighted[lane] + 31'(total[lane]);
+                    end
                 end
             end
         end
@@ -407,37 +418,39 @@ module sbst_fit (
         assign seven_rounded[lane] = (seven[lane] >>> 1) + $signed({38'd0, seven_up[lane]});
     end
 
-    always_ff @(posedge fit_clk) begin
-        for (int lane = 0; lane < 2; lane++) begin
-            if (weight_prepare) begin
-                addend[lane] <= weight_bit ? 52'(difference[lane]) : 52'sd0;
-            end
-            if (scale_prepare) begin
-                addend[lane] <= scale_bit ? 52'(scale_operand[lane]) : 52'sd0;
-            end
-            if (weight_add || scale_add) begin
-                product[lane] <= (product[lane] <<< 1) + addend[lane];
-            end
-            if ((state == LINE) && ((step == 6'd1) || (step == 6'd24))) begin
-                product[lane] <= 52'sd0;
-            end
-            if ((state == LINE) && (step == 6'd0)) begin
-                difference[lane] <= (33'(total[lane]) <<< 3) - 33'(total[lane]);
-            end
-            if ((state == LINE) && (step == 6'd1)) begin
-                difference[lane] <= difference[lane] - (33'(weighted[lane]) <<< 1);
-            end
-            if ((state == LINE) && (step == 6'd21)) begin
-                slope[lane] <= slope_rounded[lane];
-            end
-            if ((state == LINE) && (step == 6'd22)) begin
-                seven[lane] <= (39'(slope[lane]) <<< 3) - 39'(slope[lane]);
-            end
-            if ((state == LINE) && (step == 6'd23)) begin
-                seven[lane] <= seven_rounded[lane];
-            end
-            if ((state == LINE) && (step == 6'd24)) begin
-                intercept[lane] <= (40'(total[lane]) <<< 5) - 40'(seven[lane]);
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            for (int lane = 0; lane < 2; lane++) begin
+                if (weight_prepare) begin
+                    addend[lane] <= weight_bit ? 52'(difference[lane]) : 52'sd0;
+                end
+                if (scale_prepare) begin
+                    addend[lane] <= scale_bit ? 52'(scale_operand[lane]) : 52'sd0;
+                end
+                if (weight_add || scale_add) begin
+                    product[lane] <= (product[lane] <<< 1) + addend[lane];
+                end
+                if ((state == LINE) && ((step == 6'd1) || (step == 6'd24))) begin
+                    product[lane] <= 52'sd0;
+                end
+                if ((state == LINE) && (step == 6'd0)) begin
+                    difference[lane] <= (33'(total[lane]) <<< 3) - 33'(total[lane]);
+                end
+                if ((state == LINE) && (step == 6'd1)) begin
+                    difference[lane] <= difference[lane] - (33'(weighted[lane]) <<< 1);
+                end
+                if ((state == LINE) && (step == 6'd21)) begin
+                    slope[lane] <= slope_rounded[lane];
+                end
+                if ((state == LINE) && (step == 6'd22)) begin
+                    seven[lane] <= (39'(slope[lane]) <<< 3) - 39'(slope[lane]);
+                end
+                if ((state == LINE) && (step == 6'd23)) begin
+                    seven[lane] <= seven_rounded[lane];
+                end
+                if ((state == LINE) && (step == 6'd24)) begin
+                    intercept[lane] <= (40'(total[lane]) <<< 5) - 40'(seven[lane]);
+                end
             end
         end
     end
@@ -463,26 +476,28 @@ module sbst_fit (
     assign magnitude_up = magnitude_scaled[21] && ((magnitude_scaled[20:0] != 21'd0) || magnitude_scaled[22]);
     assign phase_rounded = phase[27:8] + {19'd0, phase_up};
 
-    always_ff @(posedge fit_clk) begin
-        if (line_last) begin
-            phase <= intercept[0][27:0];
-            magnitude_scaled <= product[1][46:0];
-        end else if (prepare_limit) begin
-            phase <= phase + slope[0][27:0];
-            magnitude_scaled <= magnitude_scaled + product[0][46:0];
-        end
-        if (prepare_round) begin
-            tap_angle[prepare_set] <= phase_rounded;
-            tap_flip[prepare_set] <= ($signed(phase_rounded) > 20'sd262144) || ($signed(phase_rounded) < -20'sd262144);
-            magnitude_rounded <= 25'(magnitude_scaled >>> 22) + $signed({24'd0, magnitude_up});
-        end
-        if (prepare_limit) begin
-            if (magnitude_rounded < 25'sd0) begin
-                tap_magnitude[prepare_set] <= 17'd0;
-            end else if (magnitude_rounded > 25'sd131071) begin
-                tap_magnitude[prepare_set] <= 17'd131071;
-            end else begin
-                tap_magnitude[prepare_set] <= magnitude_rounded[16:0];
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if (line_last) begin
+                phase <= intercept[0][27:0];
+                magnitude_scaled <= product[1][46:0];
+            end else if (prepare_limit) begin
+                phase <= phase + slope[0][27:0];
+                magnitude_scaled <= magnitude_scaled + product[0][46:0];
+            end
+            if (prepare_round) begin
+                tap_angle[prepare_set] <= phase_rounded;
+                tap_flip[prepare_set] <= ($signed(phase_rounded) > 20'sd262144) || ($signed(phase_rounded) < -20'sd262144);
+                magnitude_rounded <= 25'(magnitude_scaled >>> 22) + $signed({24'd0, magnitude_up});
+            end
+            if (prepare_limit) begin
+                if (magnitude_rounded < 25'sd0) begin
+                    tap_magnitude[prepare_set] <= 17'd0;
+                end else if (magnitude_rounded > 25'sd131071) begin
+                    tap_magnitude[prepare_set] <= 17'd131071;
+                end else begin
+                    tap_magnitude[prepare_set] <= magnitude_rounded[16:0];
+                end
             end
         end
     end
@@ -519,18 +534,22 @@ module sbst_fit (
         end
     end
 
-    always_ff @(posedge fit_clk) begin
-        if (!rst_n) begin
-            tap_write <= 1'b0;
-        end else begin
-            tap_write <= tap_ready;
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if (!rst_n) begin
+                tap_write <= 1'b0;
+            end else begin
+                tap_write <= tap_ready;
+            end
         end
     end
 
-    always_ff @(posedge fit_clk) begin
-        if (tap_ready) begin
-            tap_write_bin <= {index[4:0] - 5'd1, cycle[0] ^ 1'b1};
-            tap_write_data <= {imag_limited, real_limited};
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if (tap_ready) begin
+                tap_write_bin <= {index[4:0] - 5'd1, cycle[0] ^ 1'b1};
+                tap_write_data <= {imag_limited, real_limited};
+            end
         end
     end
 
@@ -539,38 +558,42 @@ module sbst_fit (
 
     assign finish_entry = (measure_last && !accepted) || (line_last && (cancelled || fit_cancel)) || (taps_last && !fit_cancel);
 
-    always_ff @(posedge fit_clk) begin
-        if (!rst_n) begin
-            fit_done <= 1'b0;
-            fit_accepted <= 1'b0;
-            fit_accepted_count <= 16'd0;
-            fit_rejected_count <= 16'd0;
-            fit_rejected <= 1'b0;
-            fit_alpha <= 32'd0;
-            fit_beta <= 32'd0;
-            fit_gain_intercept <= 32'd0;
-            fit_gain_slope <= 32'd0;
-        end else begin
-            fit_done <= finish_entry;
-            fit_accepted <= taps_last && !fit_cancel;
-            if (measure_last && !accepted) begin
-                fit_rejected_count <= fit_rejected_count + 16'd1;
-                fit_rejected <= 1'b1;
-            end
-            if (line_last) begin
-                fit_accepted_count <= fit_accepted_count + 16'd1;
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if (!rst_n) begin
+                fit_done <= 1'b0;
+                fit_accepted <= 1'b0;
+                fit_accepted_count <= 16'd0;
+                fit_rejected_count <= 16'd0;
                 fit_rejected <= 1'b0;
-                fit_alpha <= intercept[0][31:0];
-                fit_beta <= slope[0][31:0];
-                fit_gain_intercept <= intercept[1][31:0];
-                fit_gain_slope <= slope[1][31:0];
+                fit_alpha <= 32'd0;
+                fit_beta <= 32'd0;
+                fit_gain_intercept <= 32'd0;
+                fit_gain_slope <= 32'd0;
+            end else begin
+                fit_done <= finish_entry;
+                fit_accepted <= taps_last && !fit_cancel;
+                if (measure_last && !accepted) begin
+                    fit_rejected_count <= fit_rejected_count + 16'd1;
+                    fit_rejected <= 1'b1;
+                end
+                if (line_last) begin
+                    fit_accepted_count <= fit_accepted_count + 16'd1;
+                    fit_rejected <= 1'b0;
+                    fit_alpha <= intercept[0][31:0];
+                    fit_beta <= slope[0][31:0];
+                    fit_gain_intercept <= intercept[1][31:0];
+                    fit_gain_slope <= slope[1][31:0];
+                end
             end
         end
     end
 
-    always_ff @(posedge fit_clk) begin
-        if (line_last) begin
-            fit_target_pair <= last_pair + SWAP_DELAY;
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if (line_last) begin
+                fit_target_pair <= last_pair + SWAP_DELAY;
+            end
         end
     end
 

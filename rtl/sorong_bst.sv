@@ -19,8 +19,8 @@ module sorong_bst (
     output logic [31:0] apb_prdata,
     output logic        apb_pready,
     output logic        apb_pslverr,
-    input  logic        scan_en,
     /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        scan_en,
     input  logic [7:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [7:0]  scan_out
@@ -374,7 +374,6 @@ module sorong_bst (
     sbst_fit u_fit (
         .clk(clk_core),
         .rst_n(core_reset_n[RESET_FIT]),
-        .scan_en(scan_en),
         .snapshot_ready(snapshot_ready),
         .snapshot_last_pair(snapshot_last_pair),
         .snapshot_cross_real(snapshot_cross_real),

@@ -21,7 +21,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # drivers and loads at the ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off timing views are written without the driver (SDC_NO_PORT_DRIVER), since a
+# timing model would count it into every arc that starts at an input.
+if {![info exists ::env(SDC_NO_PORT_DRIVER)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 5 [concat [all_inputs] [all_outputs]]
 
 source /opt/signoff/sdc.tcl
@@ -56,6 +60,16 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 300 [concat $core_scan_in [get_ports scan_en]]
 set_input_delay {*}$core_outside -min 0 [concat $core_scan_in [get_ports scan_en]]
+# With scan_en free (the flow), it also reaches the pclk registers' scan enables. The tester
+# changes scan_en against the clock of the chain that shifts, so it is timed against pclk
+# into the pclk registers, and the clk_core reference stops at the clk_core registers. Timed
+# against clk_core into pclk registers it would be a crossing that no chain makes.
+if {[info exists ::env(SCAN_EN_FREE)]} {
+    set_input_delay {*}$apb_outside -max 300 -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+}
 set_output_delay {*}$core_outside -max 300 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$apb_outside -max 300 [get_ports {scan_in[7]}]

@@ -1,6 +1,22 @@
 set block [ord::get_db_block]
 set clock_net [$block findNet clk_core]
 
+# Clock gates: synthesis maps every gate to the kit's smallest RVT gate, which then drives
+# the whole branch below it. In the tree they become the SLVT gate of three times the drive,
+# like the tree's SLVT buffers, which takes their delay off the insertion delay.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+if {$gate_master eq "NULL"} {
+    error "clock tree: ICGx3_ASAP7_75t_SL not found"
+}
+set gates 0
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster $gate_master
+        incr gates
+    }
+}
+puts "clock tree: $gates clock gates now ICGx3_ASAP7_75t_SL"
+
 # The tree builder would give the register files a tree of their own, clocked well ahead
 # of the registers. Their clock pins leave the clock net here and join the register tree
 # once it is built (clock_after.tcl).

@@ -47,7 +47,7 @@ estimate_parasitics -placement
 foreach feed $feeds {
     lassign $feed inst iterms net pin_x pin_y
     set pins [lmap iterm $iterms {get_pins [$inst getName]/[[$iterm getMTerm] getName]}]
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $pins \
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -net [get_nets [$net getName]] -load_pins $pins \
         -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
         -buffer_name clkbuf_regfile -net_name clknet_regfile
     puts "clock tree: [$inst getName] fed from [$net getName]"
@@ -57,10 +57,6 @@ foreach feed $feeds {
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/sorong_bst_func.sdc
 
-# Setup from scan_en is left to sign-off's shift mode, which times it at 100 MHz. The flow's
-# combined constraints count it from the mean clk_core arrival within one clk_core period,
-# which the pclk registers' scan enables miss by 390 ps with any tree.
-set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement
 source $::env(PROJECT_DIR)/flow/clock_report.tcl
 

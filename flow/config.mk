@@ -2,14 +2,12 @@ export DESIGN_NAME = sorong_bst
 export PLATFORM    = asap7
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
 export SDC_FILE      = $(PROJECT_DIR)/constraints/sorong_bst_func.sdc
 export SYNTH_HDL_FRONTEND = slang
-# kept whole so that synthesis maps it onto the kit's clock gate
-export SYNTH_BLACKBOXES   = sbst_clock_gate
 
 # The flow times shift and capture together, so scan_en stays free (constraints/sorong_bst_func.sdc).
 export SCAN_EN_FREE = 1
@@ -64,18 +62,5 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# clock tree
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_after.tcl
-export HOLD_SLACK_MARGIN      = 20
-# The tree is built from the clk_core pin at the southwest corner. Levels are balanced
-# across the clock gates, and the fit unit's gates sit behind a gate of their own.
-# The root keeps no non-default rule, because repair after the tree can stop on it (ODB-0445).
-export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
-	-buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -apply_ndr none
-
-# global routing
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_after.tcl
+# clock tree, routing and finishing: an input of the clock tree stage and later only
+include $(PROJECT_DIR)/flow/config_late.mk

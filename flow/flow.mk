@@ -1,40 +1,48 @@
-FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD ?= $(CURDIR)/build/flow
-FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/sorong_bst/base
-FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/sorong_bst/base
+include flow/orfs.mk
 
-# The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4
-# is barred because it has no scan twin.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+# Stages
+# Each stage runs through flow/stage.sh, which runs it again only when the content of its
+# inputs, or the stage before, has changed: the platform's makefile judges by dates, so its
+# do- targets are called here and never its file targets. Settings up to placement are in
+# flow/config.mk, those of the clock tree and later in flow/config_late.mk.
+STAGE = flow/stage.sh $(FLOW_RESULTS)
+SYNTH_INPUTS = flow/config.mk flow/orfs.mk flow/stage.sh flow/synth.tcl flow/clock_gate_map.v \
+	$(sort $(wildcard rtl/*.sv)) constraints/sorong_bst_func.sdc
+FLOORPLAN_INPUTS = flow/setup.tcl flow/pins.tcl flow/scan_insert.tcl flow/floorplan.tcl \
+	flow/power_grid.tcl flow/power_grid_finish.tcl
+PLACE_INPUTS = flow/scan_stitch.tcl flow/eco.tcl flow/place_finish.tcl
+CTS_INPUTS = flow/config_late.mk flow/clock.tcl flow/clock_trim.tcl flow/clock_after.tcl \
+	flow/clock_report.tcl
+GROUTE_INPUTS = flow/route_after.tcl
+ROUTE_INPUTS =
+FINISH_INPUTS =
 
-# serial: under a parallel make the platform's makefile asked for 2_1_floorplan.sdc
-# before the step that writes it
-ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	WORK_HOME=$(FLOW_BUILD) \
-	DONT_USE_CELLS='$(FLOW_DONT_USE)'
-
-# The flow's own scripts and settings are no prerequisites in ORFS, so a stage older than
-# any of them is cleaned first.
-stale = $(if $(wildcard $(FLOW_RESULTS)/$(1)),$(shell find $(2) -newer $(FLOW_RESULTS)/$(1) | head -1))
-SYNTH_INPUTS = flow/config.mk flow/synth.tcl flow/clock_gate_map.v
-FLOORPLAN_INPUTS = $(SYNTH_INPUTS) flow/setup.tcl flow/pins.tcl flow/scan_insert.tcl flow/floorplan.tcl \
-	flow/power_grid.tcl flow/power_grid_finish.tcl constraints/sorong_bst_func.sdc
-PLACE_INPUTS = $(FLOORPLAN_INPUTS) flow/scan_stitch.tcl flow/eco.tcl flow/place_finish.tcl
-
-.PHONY: flow-synth flow-floorplan flow-place flow-placed-checks flow-timing flow-check flow-check-selftest flow-ci flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-finish flow-gds \
+	flow-placed-checks flow-timing flow-check flow-check-selftest flow-ci flow-clean
 
 flow-synth:
-	$(if $(call stale,1_2_yosys.v,$(SYNTH_INPUTS)),$(ORFS) clean_synth)
-	$(ORFS) synth
+	$(STAGE) synth "" "$(ORFS) clean_synth" "$(ORFS) do-yosys-canonicalize do-yosys do-1_synth" $(SYNTH_INPUTS)
 
 flow-floorplan: flow-synth
-	$(if $(call stale,2_1_floorplan.odb,$(FLOORPLAN_INPUTS)),$(ORFS) clean_floorplan)
-	$(ORFS) floorplan
+	$(STAGE) floorplan synth "$(ORFS) clean_floorplan" "$(ORFS) do-floorplan" $(FLOORPLAN_INPUTS)
 
 flow-place: flow-floorplan
-	$(if $(call stale,3_1_place_gp_skip_io.odb,$(PLACE_INPUTS)),$(ORFS) clean_place)
-	$(ORFS) place
+	$(STAGE) place floorplan "$(ORFS) clean_place" "$(ORFS) do-place" $(PLACE_INPUTS)
+
+# clock tree, with setup and hold repair at both corners after it
+flow-cts: flow-place
+	$(STAGE) cts place "$(ORFS) clean_cts" "$(ORFS) do-cts" $(CTS_INPUTS)
+
+flow-groute: flow-cts
+	$(STAGE) groute cts "$(ORFS) clean_route" "$(ORFS) do-5_1_grt" $(GROUTE_INPUTS)
+
+flow-route: flow-groute
+	$(STAGE) route groute "rm -f $(FLOW_RESULTS)/5_2_* $(FLOW_RESULTS)/5_3_* $(FLOW_RESULTS)/5_route.*" \
+		"$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc" $(ROUTE_INPUTS)
+
+# metal fill, final report and GDS
+flow-finish: flow-route
+	$(STAGE) finish route "$(ORFS) clean_finish" "$(ORFS) do-finish do-gds" $(FINISH_INPUTS)
 
 # constraints of both modes, macros, placement and supplies on the placed database
 flow-placed-checks: flow-place
@@ -62,18 +70,3 @@ flow-ci: flow-placed-checks flow-check flow-check-selftest
 flow-clean:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(FLOW_BUILD)/selftest
 
-# clock tree and global route
-# ORFS's own cts and grt targets would rebuild from the RTL on its timestamps, so the
-# steps run as do- targets here and are redone when their inputs change.
-CTS_INPUTS = flow/config.mk flow/setup.tcl flow/clock.tcl flow/clock_trim.tcl flow/clock_after.tcl \
-	flow/clock_report.tcl constraints/sorong_bst_func.sdc
-GROUTE_INPUTS = flow/config.mk flow/setup.tcl flow/route_after.tcl flow/clock_report.tcl
-current = $(and $(wildcard $(FLOW_RESULTS)/$(1)),$(if $(call stale,$(1),$(2)),,yes))
-
-.PHONY: flow-cts flow-groute
-
-flow-cts: flow-place
-	$(if $(call current,4_cts.odb,$(FLOW_RESULTS)/3_place.odb $(CTS_INPUTS)),,$(ORFS) clean_cts && $(ORFS) do-cts)
-
-flow-groute: flow-cts
-	$(if $(call current,5_1_grt.odb,$(FLOW_RESULTS)/4_cts.odb $(GROUTE_INPUTS)),,$(ORFS) clean_route && $(ORFS) do-grt)

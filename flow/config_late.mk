@@ -1,0 +1,18 @@
+# Settings of the clock tree stage and later (flow/config.mk includes this file).
+
+# clock tree
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_after.tcl
+export HOLD_SLACK_MARGIN      = 5
+# The tree is built from the clk_core pin at the southwest corner, of SLVT buffers, which
+# are about 15% faster than LVT ones. Every clock gate sits one level below the root net,
+# and levels are balanced across the gates. The root keeps no non-default rule, because
+# repair after the tree can stop on it (ODB-0445).
+export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
+	-buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL -apply_ndr none
+
+# global routing
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_after.tcl

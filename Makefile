@@ -3,13 +3,15 @@ SIGNOFF_CONFIG := signoff/sorong_bst.toml
 SIGNOFF_JOBS ?= 6
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 include tests/sim/sim.mk
 include tests/units/units.mk
 
-.PHONY: all ci function model-check cases-check tables-check bench early own-checks picture
+.PHONY: all ci function model-check cases-check tables-check bench early own-checks picture signoff
 
-all: flow-place
+# the routed block and its hand-off views
+all: views
 
 # model and cases
 model-check:
@@ -33,6 +35,16 @@ early: flow-ci
 
 # the project's own checks of targets that signoff does not measure
 own-checks: check-own-all check-own-selftest sim-four-state sim-scan-shift
+
+# Sign-off: the flow from the RTL to GDS and the views, the command with every check in both
+# modes, then the project's own checks on the final database and netlist, timed on the
+# extracted parasitics. Every step runs whatever the one before gave; the target fails
+# if any of them failed.
+signoff: views
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks CHECK_SPEF=$(VIEWS_DIR)/sorong_bst.spef || status=1; \
+	exit $$status
 
 ci: function early
 

@@ -45,3 +45,14 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock tree: [llength $::register_file_clocks] register file clock pins held back,\
     [llength $::ungated_registers] ungated registers"
+
+# entry buffer
+# The pin's outside driver would otherwise drive the wire to the tree's root, 60 ps at SS
+# with a 130 ps slew. A strong buffer next to the pin starts the trunk instead, and the tree
+# is built below it.
+set pin_box [[lindex [[$block findBTerm clk_core] getBPins] 0] getBBox]
+set entry_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+set entry_y [expr {[$pin_box yMax] / double([$block getDbUnitsPerMicron]) + 1.0}]
+insert_buffer -buffer_cell BUFx16f_ASAP7_75t_SL -net [get_nets clk_core] -location [list $entry_x $entry_y] \
+    -buffer_name clkbuf_entry -net_name clk_core_entry
+puts [format "clock tree: entry buffer at %.3f %.3f um" $entry_x $entry_y]

@@ -39,10 +39,10 @@ own-checks: check-own-all check-own-selftest sim-four-state sim-scan-shift
 # Sign-off: the flow from the RTL to GDS and the views, the command with every check in both
 # modes, then the project's own checks on the final database and netlist, timed on the
 # extracted parasitics. Every step runs whatever the one before gave; the target fails
-# if any of them failed.
+# if any of them failed. SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
 signoff: views
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_SPEF=$(VIEWS_DIR)/sorong_bst.spef || status=1; \
 	exit $$status
 

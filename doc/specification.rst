@@ -773,6 +773,13 @@ tree is balanced across the die instead of grown from the corner. Each
 register file is taken at 3 mW, 24 mW in all, and the static IR drop is at
 most 3% per rail.
 
+Synthesis turns every enable shared by at least four flops into a clock gate,
+the ``sbst_clock_gate`` wrapper, which maps onto the kit's gate. Every gate is
+driven from the clock root net, so no gate stands behind another. The fit unit
+stops while no fit is pending, and that condition is part of the enable of
+each of its registers instead of a gate of its own, which would have put a
+second gate level in front of the fit's 40 register groups.
+
 Figures from runs
 -----------------
 

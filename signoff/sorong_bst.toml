@@ -6,6 +6,41 @@ synth = "build/flow/results/asap7/sorong_bst/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/sorong_bst/base/6_final.odb"
 gds = "build/flow/results/asap7/sorong_bst/base/6_final.gds"
 
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.u_synchronizer.stage_first"]
+reason = "asynchronous reset pin, synchronized in its own domain and used as a synchronous reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_pclk_reset_sync.u_synchronizer.stage_first"]
+reason = "asynchronous reset pin, synchronized in its own domain and used as a synchronous reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.request", "u_config_sync.request_seen", "u_status_sync.request", "u_status_sync.request_seen"]
+reason = "four-phase handshake request and acknowledge, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.send_bundle"]
+to = ["u_config_sync.config_bundle"]
+reason = "configuration bundle, held from before the request until the acknowledge and taken on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_sync.send_bundle"]
+to = ["u_status_sync.status_bundle"]
+reason = "status bundle, held from before the request until the acknowledge and taken on the synchronized request"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tdata[15]",
+         "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
+reason = "a beat carries 12-bit I in bits 11:0 and 12-bit Q in bits 27:16; the other bits are ignored (interface, s_axis)"
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
@@ -75,3 +110,12 @@ reason = "scan flip-flops, chains and clock-gate test enables are added after sy
 patch = "tests/faults/status_bundle_reset.patch"
 command = "make unit-handshake"
 says = "FAIL handshake"
+
+# outline fixed at RTL freeze: die 200.448 x 126.630 um, core 198.288 x 123.930 um
+[[goal]]
+figure = "die_area_um2"
+max = 25383
+
+[[goal]]
+figure = "core_area_um2"
+max = 24574

@@ -176,6 +176,7 @@ module sorong_bst_tb;
   bit hold_pending = 1'b0;
   logic [32:0] hold_beat = '0;
   int core_low_cycles = 0;
+  bit core_reset_taken = 1'b0;
   longint tready_low_cycles = 0;
   int cycles_since_core_reset = 0;
   longint tlast_cycle [0:TLAST_DEPTH-1];
@@ -441,6 +442,7 @@ module sorong_bst_tb;
       cycles_since_core_reset++;
     end
     if (core_low_cycles > RESET_SETTLE_CYCLES) begin
+      core_reset_taken = 1'b1;
       if (m_axis_tvalid !== 1'b0)
         report_error("m_axis_tvalid not low in core reset");
       if (s_axis_tready !== 1'b0)
@@ -484,7 +486,9 @@ module sorong_bst_tb;
     hold_beat = {m_axis_tlast, m_axis_tdata};
 
     // sink compare
-    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+    // The domain enters reset two to three cycles after the pin, so until the first reset has
+    // taken effect the outputs hold whatever the flip-flops powered up with.
+    if (core_reset_taken && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
       stall_cycles = 0;
       sink_beats++;
       if (first_output_cycle < 0)

@@ -13,6 +13,6 @@ unit-handshake:
 		|| { tail -20 $(UNITS_BUILD)/handshake_build.log; exit 1; }
 	for seed in $(HANDSHAKE_SEEDS); do \
 		$(UNITS_BUILD)/handshake/Vhandshake_tb +seed=$$seed > $(UNITS_BUILD)/handshake_$$seed.log 2>&1; \
-		tail -2 $(UNITS_BUILD)/handshake_$$seed.log; \
+		grep -E "^(PASS|FAIL) handshake" $(UNITS_BUILD)/handshake_$$seed.log || tail -5 $(UNITS_BUILD)/handshake_$$seed.log; \
 		grep -q "^PASS handshake" $(UNITS_BUILD)/handshake_$$seed.log || exit 1; \
 	done

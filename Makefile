@@ -48,9 +48,9 @@ signoff: views
 
 ci: function early
 
-# the README's picture of the placed design
+# the README's picture of the routed design
 picture:
 	mkdir -p doc/images
-	PICTURE_DATABASE=$(FLOW_RESULTS)/3_place.odb PICTURE_FILE=$(CURDIR)/doc/images/placement.png \
+	PICTURE_DATABASE=$(FLOW_RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/doc/images/layout.png \
 		PROJECT_DIR=$(CURDIR) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl

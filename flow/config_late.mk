@@ -5,7 +5,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/clock_after.tcl
-export HOLD_SLACK_MARGIN      = 5
+# Margins over the flow's estimates: after routing, extraction read hold up to 8.5 ps and
+# setup up to 1.8 ps worse than the global-route estimates that repair had closed.
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 5
 # The tree is built from the clk_core pin at the southwest corner, of SLVT buffers, which
 # are about 15% faster than LVT ones. Every clock gate sits one level below the root net,
 # and levels are balanced across the gates. The root keeps no non-default rule, because
@@ -16,3 +19,7 @@ export CTS_ARGS = -sink_clustering_enable -balance_levels -repair_clock_nets \
 # global routing
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_after.tcl
+
+# ECO trial on the routed database, slack margins in ps over the extracted parasitics
+export ECO_SETUP_MARGIN = 3
+export ECO_HOLD_MARGIN  = 4

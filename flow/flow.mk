@@ -17,7 +17,7 @@ GROUTE_INPUTS = flow/route_after.tcl
 ROUTE_INPUTS =
 FINISH_INPUTS =
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-finish flow-gds \
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-groute flow-route flow-finish flow-eco-trial \
 	flow-placed-checks flow-timing flow-check flow-check-selftest flow-ci flow-clean
 
 flow-synth:
@@ -43,6 +43,12 @@ flow-route: flow-groute
 # metal fill, final report and GDS
 flow-finish: flow-route
 	$(STAGE) finish route "$(ORFS) clean_finish" "$(ORFS) do-finish do-gds" $(FINISH_INPUTS)
+
+# Trial of an ECO on the routed database (SLVT swaps on setup paths, a buffer in front of each
+# hold endpoint), written to 5_4_eco.odb and not used by the later stages: its detailed
+# routing still stops on connectivity breaks in nets it did not touch.
+flow-eco-trial:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # constraints of both modes, macros, placement and supplies on the placed database
 flow-placed-checks: flow-place

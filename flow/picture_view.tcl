@@ -9,4 +9,4 @@ gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
 
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-save_image -resolution [expr {$height / 600.0}] $::env(PICTURE_FILE)
+save_image -resolution [expr {$height / 420.0}] $::env(PICTURE_FILE)

@@ -131,7 +131,7 @@ so.
        adds the low 16 bits, stage 3 adds the high bits and clears the lowest
        bit on a tie. The correction's saturation shares its third stage.
      - ``scripts/check_stage_slack.py`` on the placed design.
-     - DR10RESULT
+     - fail: 341.1 ps on the routed design of the make signoff run of d6b3374; open (``check-stages`` in ``signoff/pending``)
    * - DR-11
      - serious
      - One counter copy per stage still drove 64 multiplexer inputs in the
@@ -141,7 +141,7 @@ so.
        ``advance`` and bank selects, kept apart in synthesis and shared out
        from post-placement timing.
      - ``scripts/check_control_fanout.py`` after placement.
-     - DR11RESULT
+     - pass: at most 21 loads after placement in the make signoff run of d6b3374; the sharing there was chosen by distance, and from timing since commit c4c3ac8 (24 loads at most on the same placement)
    * - DR-12
      - minor
      - The early assembly read at 73 cycles after the first forward output
@@ -158,7 +158,7 @@ so.
        to M8 exists only where an M8 strap lies over an M6 strap.
      - Every M8 strap is placed over an M6 strap.
      - signoff grid and ir checks.
-     - flow grid check passes after placement; signoff grid and ir not run yet (no routed design)
+     - signoff grid passes on the routed design of d6b3374; ir fails (9.9%), in the register-file channels, not at the stacks
    * - R2-1
      - serious
      - With offset 0 the source ran ahead until a buffer held about 126

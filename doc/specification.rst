@@ -759,8 +759,8 @@ Area and outline
      - 17,500
 
 At 1.6:1 the core is about 167 um by 104 um. The cell count is an estimate,
-and the outline is recomputed from the first synthesis and fixed at RTL
-freeze.
+and the outline was recomputed from the synthesized netlist and fixed at RTL
+freeze (below).
 
 Clock and power
 ---------------
@@ -792,19 +792,19 @@ Figures from runs
      - Measured
    * - Cells after synthesis
      - 50,000
-     - 75,808, of which 70,402 without buffers, ties and register files
-       (synthesis of commit cf1c7d5)
+     - 73,892, of which 68,793 logic cells (synthesis in the make signoff run
+       of commit d6b3374)
    * - Core outline
      - 167 um x 104 um
-     - 198.288 um x 123.930 um in a die of 200.448 um x 126.630 um, at 53.1%
-       (floorplan of commit cf1c7d5); not fixed until RTL freeze
+     - 198.288 um x 123.930 um (24,574 um2) in a die of 200.448 um x
+       126.630 um (25,383 um2), at 52.4% (floorplan of the same run); fixed at
+       RTL freeze
    * - Latency constant (LATENCY)
      - 388 cycles
-     - 387 cycles (bench workload run, commit cf1c7d5)
+     - 387 cycles (bench workload run, same run)
    * - Cycles per block, workload run
      - 128
-     - 128 (bench workload run, commit cf1c7d5)
-
+     - 128 (bench workload run, same run)
 
 Memories
 ========

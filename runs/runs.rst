@@ -89,3 +89,23 @@ stage did not produce the figure.
      - \-
      - +4.8% in hold buffers
      - 004_clock_tree_trial.rst
+   * - first full pass (``make signoff``, clean clone)
+     - d6b3374
+     - sign-off, SIGNOFF FAIL
+     - -1.8 extracted, func SS
+     - -1.8
+     - -3.5 extracted, func FF
+     - 0
+     - 0 router violations, deck passes
+     - 11,735 placed (73,892 cells)
+     - 005_first_full_pass.rst
+   * - clock tree experiments, tree only
+     - d6b3374 placement
+     - clock tree, no repair
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 005_first_full_pass.rst

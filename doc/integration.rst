@@ -18,18 +18,24 @@ Views
    * - View
      - Content
    * - GDS
-     - the routed block
+     - the routed block, ``build/views/sorong_bst.gds``
    * - LEF
-     - outline, signal pins, supply pins and blockages
+     - abstract with outline, signal pins, supply pins and blockages,
+       ``sorong_bst.lef``
    * - Liberty
-     - timing of the block's ports at the sign-off corners, including the
-       clk_core insertion delay
+     - timing of the block's ports at SS, TT and FF, one file a corner
+       (``sorong_bst_SS.lib`` and so on), each written with only its corner
+       loaded, from the extracted parasitics and without the port driver, and
+       including the clk_core insertion delay
    * - Netlist
-     - final Verilog netlist with the scan chains stitched
+     - final Verilog netlist with the scan chains stitched, without fill and
+       tap cells, ``sorong_bst.v``
    * - SPEF
-     - parasitics of the final layout
+     - parasitics of the final layout, ``sorong_bst.spef``
    * - SDC
-     - constraints of the modes func and shift
+     - constraints of the modes func and shift, ``sorong_bst_func.sdc`` and
+       ``sorong_bst_shift.sdc``, with the port budgets referred to the
+       registers that the built tree clocks at the mean arrival
    * - Latency constant
      - the LATENCY register value, measured by the workload run
 

@@ -20,8 +20,8 @@ views: flow-finish
 	VIEW=netlist VIEW_OUT=$(VIEWS_DIR)/sorong_bst.v $(VIEW_OPENROAD) flow/views.tcl
 	VIEW=spef VIEW_OUT=$(VIEWS_DIR)/sorong_bst.spef VIEW_RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 		$(VIEW_OPENROAD) flow/views.tcl
-	VIEW=sdc VIEW_OUT=$(VIEWS_DIR)/sorong_bst.sdc VIEW_LIBERTY="$(call view_libraries,WC)" \
-		$(VIEW_OPENROAD) flow/views.tcl
+	$(foreach mode,func shift,VIEW=sdc VIEW_MODE=$(mode) VIEW_OUT=$(VIEWS_DIR)/sorong_bst_$(mode).sdc \
+		VIEW_LIBERTY="$(call view_libraries,WC)" $(VIEW_OPENROAD) flow/views.tcl &&) true
 	$(foreach corner,$(VIEW_CORNERS),VIEW=liberty VIEW_CORNER=$(corner) VIEW_OUT=$(VIEWS_DIR)/sorong_bst_$(corner).lib \
 		VIEW_SPEF=$(VIEWS_DIR)/sorong_bst.spef SDC_NO_PORT_DRIVER=1 \
 		VIEW_LIBERTY="$(call view_libraries,$(VIEW_LIBRARY_KEY_$(corner)))" $(VIEW_OPENROAD) flow/views.tcl &&) true

@@ -2,7 +2,8 @@
 #
 #   VIEW=lef      abstract LEF
 #   VIEW=netlist  final netlist, without fill and tap cells
-#   VIEW=sdc      the functional constraints as the flow read them
+#   VIEW=sdc      the constraints of VIEW_MODE (func or shift), with the clock arrivals of the
+#                 built tree written out
 #   VIEW=spef     extracted parasitics
 #   VIEW=liberty  timing model at VIEW_CORNER, with VIEW_LIBERTY the corner's cell libraries
 #
@@ -13,9 +14,9 @@ set out $::env(VIEW_OUT)
 set view $::env(VIEW)
 file mkdir [file dirname $out]
 
-proc read_constraints {} {
+proc read_constraints {mode} {
     set ::clock_tree_built 1
-    read_sdc $::env(PROJECT_DIR)/constraints/sorong_bst_func.sdc
+    read_sdc $::env(PROJECT_DIR)/constraints/sorong_bst_$mode.sdc
     set_propagated_clock [all_clocks]
 }
 
@@ -40,7 +41,7 @@ switch $view {
             read_liberty $lib
         }
         read_db $database
-        read_constraints
+        read_constraints $::env(VIEW_MODE)
         write_sdc -no_timestamp $out
     }
     spef {
@@ -53,7 +54,7 @@ switch $view {
             read_liberty $lib
         }
         read_db $database
-        read_constraints
+        read_constraints func
         read_spef $::env(VIEW_SPEF)
         write_timing_model -library_name sorong_bst_$::env(VIEW_CORNER) $out
     }

@@ -111,14 +111,20 @@ Misses and their causes:
 - gatesim: every run fails from random and all-ones start states, with a beat at cycle 2. The
   bench compared ``m_axis`` from time 0, while the core domain enters reset two to three cycles
   after the pin (Sorong-BST interface, Resets). The bench now compares beats only after the
-  first reset has acted.
+  first reset has acted. A ``--only gatesim`` run on this database with that bench still fails:
+  from an all-ones start the register-file models' same-address assertion fires before the
+  first reset has acted, and from some random starts the runs clipped and offset_change get
+  wrong data on every output beat (1,473 errors in clipped from seed 3), on both netlists. Some
+  state that no reset clears reaches the stream; the cause is not found yet.
 - structure: ``s_axis_tdata[15:12]`` and ``[31:28]`` are unread, as the interface specifies;
   they are now listed under ``[[allow]]``.
 - crossings: 356 crossings had no entry; the two resets, the four handshake synchronizers and
   the two bundles now have ``[[crossing]]`` entries.
 - faults: the planted status-bundle reset made the handshake bench fail, but the make recipe
   printed only the simulator's last lines and not the ``FAIL handshake`` line; it now prints it.
-- record: ``runs/signoff.csv`` did not exist; it is written from this run's database.
+- record: ``runs/signoff.csv`` did not exist. A ``--record`` run with every check but the
+  logic and gate-level ones on this run's database, from the same commit, wrote its 15 main
+  figures.
 
 Own checks
 ----------

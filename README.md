@@ -22,8 +22,9 @@ sign-off command with every check in both modes, and the project's own checks. T
 commit d6b3374, ended **SIGNOFF FAIL**, so the design is **not signed off**. Its misses are
 timing by a few picoseconds (setup -1.8 ps at SS, hold -3.5 ps at FF), static IR drop in two
 register-file channels, the equivalence and RTL comparisons, which cannot follow the load
-sharing among register copies after placement, and four items of configuration or bench
-(gatesim, structure, crossings, faults) that later commits mend. `signoff/pending` lists every
+sharing among register copies after placement, and gate-level runs from random start states.
+Structure, crossings and faults failed on configuration and bench items that later commits
+mend, and a part of the gatesim misses too. `signoff/pending` lists every
 open item with its figure and `runs/005_first_full_pass.rst` gives the causes.
 
 **RTL freeze.** The RTL is frozen at commit 7f90ebb, the RTL of that run; `rtl/` has not

@@ -99,12 +99,12 @@ Misses and their causes:
   global-route estimates with a 5 ps hold margin. Commit after this run: margins of 15 ps for
   hold and 5 ps for setup in the flow.
 - ir: 9.9% on VDD and 8.9% on VSS against 3%, at (70, 110) um. A map of the drop shows it only
-  in the register-file row, in the channel of pair B (60 to 80 um) and less in that of pair C
-  (30 mV); the rest of the die stays under 35 mV. The database shows why: the 7 um channel
-  between ``u_tap_table`` and ``u_assembly_a`` (x 65.2 to 72.2 um) holds one M5 strap and no
-  M6 strap, because the core's M6 straps stop at the macros' halos and the macro grids' M6
-  straps stay over the macros. Its cells are fed through that M5 strap from below the macro
-  row, 35 um away. The core's M6 and M8 straps need to cross the channels.
+  in the register-file row: 47 to 69 mV in the 7 um gap between pairs B and C (between
+  ``u_tap_table`` and ``u_assembly_a``, x 65.2 to 72.2 um) and about 30 mV in the gap between
+  pairs C and D; the rest of the die stays under 35 mV. The database shows why: the gap holds
+  one M5 strap and no M6 strap, because the core's M6 straps stop at the macros' halos and the
+  macro grids' M6 straps stay over the macros. Its cells are fed through that M5 strap from
+  below the macro row, 35 um away. The core's M6 and M8 straps need to cross the gaps.
 - equiv and rtl: 4,340 registers' next states differ from the synthesized netlist, and the
   rtl check finds 12 output bits and 7,135 registers different. The fan-in of one of them
   (``_127448_``) reads ``reset_copy`` 3 and 4 in the final netlist where synthesis read copy 8:

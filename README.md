@@ -20,8 +20,8 @@ The design has been taken once from a clean checkout through `make signoff`: syn
 floorplan, placement, clock tree, routing with no violation, GDS, the hand-off views, the
 sign-off command with every check in both modes, and the project's own checks. That run, of
 commit d6b3374, ended **SIGNOFF FAIL**, so the design is **not signed off**. Its misses are
-timing by a few picoseconds (setup -1.8 ps at SS, hold -3.5 ps at FF), static IR drop in two
-register-file channels, the equivalence and RTL comparisons, which cannot follow the load
+timing by a few picoseconds (setup -1.8 ps at SS, hold -3.5 ps at FF), static IR drop in two gaps
+between register-file pairs, the equivalence and RTL comparisons, which cannot follow the load
 sharing among register copies after placement, and gate-level runs from random start states.
 Structure, crossings and faults failed on configuration and bench items that later commits
 mend, and a part of the gatesim misses too. `signoff/pending` lists every

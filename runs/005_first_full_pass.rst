@@ -85,7 +85,8 @@ Sign-off
      - +798.1 ps
      - -3.5 ps (39 endpoints)
 
-Passed: design, bench (16 of 16), coverage, mutants, size, placement, macros, grid, routing,
+Passed: design, bench (16 of 16), coverage (99.3% of lines, 99.1% of branches), mutants (26
+of 30 and 18 of 20 in control; survivors 13, 16, 22, 26, 100 and 104), size, placement, macros, grid, routing,
 power (103.9 mW), parasitics, corners, electrical, clocks, sdc, constrained, exceptions, lvs
 (metal and vias traced to the pins, no device extraction on ASAP7), drc (55 of 273 windows)
 and goals. Not applicable: lock (the clone has no locked folder beside it), frozen, antenna,

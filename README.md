@@ -100,7 +100,7 @@ It runs the model checks, the check that the committed cases equal their generat
 the handshake unit bench, `signoff run signoff/sorong_bst.toml --only
 lock,design,bench,coverage,mutants`, the flow through detailed placement with its constraint,
 macro, placement and supply checks, the floorplan and scan check with its self-test, and
-`signoff run --early` on the placed database. A clean run takes about 29 minutes on 15 cores, most of it
+`signoff run --early` on the placed database. A clean run of commit 6f319dc took 27 minutes on 15 cores, most of it
 synthesis and placement.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:

@@ -17,6 +17,13 @@ delete t:\$print
 yosys rename -wire
 opt -purge
 
+# Some Booth digits of the twiddle coefficients are zero in every table entry, which shows
+# only once the logic is mapped. A generic mapping here lets opt_dff remove their
+# flip-flops, so that no constant register is left for the flow to clone.
+abc -g AND,NAND,OR,NOR,XOR,XNOR,ANDNOT,ORNOT,MUX
+opt_dff
+opt_clean
+
 # latches
 techmap -map $::env(LATCH_MAP_FILE)
 

@@ -8,7 +8,7 @@ include scripts/checks.mk
 include tests/sim/sim.mk
 include tests/units/units.mk
 
-.PHONY: all ci function model-check cases-check tables-check bench early own-checks picture signoff
+.PHONY: all ci function model-check cases-check tables-check bench early own-checks picture ir-picture signoff
 
 # the routed block and its hand-off views
 all: views
@@ -55,3 +55,12 @@ picture:
 	PICTURE_DATABASE=$(FLOW_RESULTS)/6_final.odb PICTURE_FILE=$(CURDIR)/doc/images/layout.png \
 		PROJECT_DIR=$(CURDIR) QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# the static drop of both rails over the die, from the voltage files of the last sign-off run
+IR_DIR ?= build/signoff/sorong_bst/ir
+ir-picture:
+	mkdir -p doc/images $(VIEWS_CHECK_DIR)
+	MACRO_DATABASE=$(FLOW_RESULTS)/6_final.odb MACRO_BOXES=$(VIEWS_CHECK_DIR)/macro_boxes.txt \
+		openroad -no_init -no_splash -exit flow/macro_boxes.tcl
+	$(PYTHON) scripts/ir_map.py --ir $(IR_DIR) --macros $(VIEWS_CHECK_DIR)/macro_boxes.txt \
+		--die 200.448 126.630 --out doc/images/ir_drop.png

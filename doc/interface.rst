@@ -587,7 +587,12 @@ register, memory, port or handshake, or say that their order is free. The
 bench runs are those of the top-level testbench, named as in the case folders
 (``tests/cases``), and the handshake unit bench (``tests/units``), which resets
 either side of both handshakes 200 times in mid-transfer for each of its four
-seeds. A case that no run covers is listed under Cases without a bench run.
+seeds. Besides the twelve runs of the sign-off bench, the testbench has one run
+for each case that those leave open, named in the rows below and run on the RTL
+by ``make bench-interface``. Where the order is free, such a run accepts the
+model's output for every outcome that the pair counts it reads allow, and for no
+other. The one case that no run can check is given under Case without a bench
+run.
 
 Configuration and the pairs
 ---------------------------
@@ -606,8 +611,9 @@ Configuration and the pairs
        configurations, and both its windows are read with the offsets
        staged for it. Which pair is the first to use the value is free within
        the bounds of Configuration timing.
-     - offset_change, record, offset31, sink_half (each write falls while the
-       source is idle, see C-1)
+     - offset_stream (OFFSET_UPPER written while the source runs at full
+       rate), offset_change, record, offset31, sink_half (each write falls
+       while the source is idle)
    * - Offset change inside an accumulation period
      - Restart at the pair where the value applies. The sums of the earlier
        pairs are dropped, and the next period counts K valid pairs from that
@@ -617,7 +623,9 @@ Configuration and the pairs
    * - ACCUM_LENGTH or FIT_ENABLE change inside an accumulation period
      - The same restart. While FIT_ENABLE is 0 nothing is accumulated, no fit
        runs and the taps in use stay.
-     - none (C-2, C-3)
+     - length_change (K from 16 to 20 after 8 pairs, no fit at pair 15,
+       fits at pairs 27 and 47), fit_pause (FIT_ENABLE low from pair 45 to
+       72 with K = 24 and taps in use, FIT_COUNT held, then the restart)
    * - A transfer that carries the values the core already applies
      - Nothing changes, and no restart.
      - apb_reset (the defaults after ``presetn`` equal the applied offsets, K
@@ -625,7 +633,8 @@ Configuration and the pairs
    * - Writes to two registers in quick succession
      - They can reach the core in different transfers and apply to different
        pairs. The order is free.
-     - none (C-4)
+     - offset_pair (both offsets written back to back while pairs stream,
+       any split of the two values over the observed pairs)
    * - Write committed in the pclk cycle in which a configuration transfer
        loads its bundle
      - The transfer carries the old or the new value of the register, never a
@@ -639,12 +648,15 @@ Configuration and the pairs
    * - Threshold write and the fit of a period that ends at valid pair e
      - The fit uses the thresholds in effect at some moment between the slot
        starts of pairs e and e + 17. Which moment is free.
-     - none (C-5)
+     - threshold_edge (POWER_THRESHOLD raised across the acceptance level
+       after the slot start of pair 32 and lowered after that of pair 64,
+       either outcome of the fits of pairs 31 and 63)
    * - Write to ID, STATUS, LATENCY or an unmapped address, or a value out of
        range
      - ``apb_pslverr`` is high and no register changes.
      - apb_reset (writes to ID, STATUS, LATENCY and 0x01C, and K of 15 and
-       257, after ``presetn``), none for an offset above 31 (C-13)
+       257, after ``presetn``), offset_range (32, 0x80000009 and 0x105 to the
+       offsets while pairs stream, with read-back and ACTIVE_CONFIG)
    * - APB read and a status transfer in the same cycle
      - The read returns the register from before the transfer. Every status
        register comes from one bundle, so no read returns a mix of bits. Two
@@ -670,16 +682,20 @@ Record start
    * - RECORD_START written while RECORD_PENDING is 1
      - It joins the record start in progress, and the buffers are emptied
        once.
-     - none (C-6)
+     - record_twice (two writes right after the last beat of a record,
+       RECORD_PENDING read as 1 after each)
    * - Offset, ACCUM_LENGTH or FIT_ENABLE written while RECORD_PENDING is 1
      - The value is applied at a slot start like any other. Applied at the
        slot start that empties the buffers, it and the record start cause
        one restart. Whether the pairs still formed from buffered samples use
        it is free.
-     - none (C-7)
+     - record_offset (OFFSET_LOWER written right after RECORD_START, any
+       slot start from the pair count read before the write to the emptying
+       one)
    * - Record start and a running fit or a pending swap
      - As for any restart, below.
-     - none (C-8)
+     - restart_fit (a record start at e + 17 while the snapshot of pair
+       e + 16 waits)
 
 Fit and taps
 ------------
@@ -726,11 +742,15 @@ Fit and taps
        p > e + 20 the taps are in use from e + 17 as usual. For p between
        e + 18 and e + 20 whether the swap is made is free. A period that the
        restart cuts short gives no fit and no count.
-     - none (C-8)
+     - restart_fit (K = 16, restarts at e + 1 to e + 7 while the fit runs, at
+       e + 17, at e + 19 with either outcome and at e + 21)
    * - Swap at pair e + 17 and a stall
      - The swap waits for the advancing cycle in which pair e + 17 reaches the
        correction, so no pair sees two banks.
-     - none (C-9)
+     - swap_stall (the backpressure sink for 50 valid pairs with K = 16,
+       swaps at pairs 32 and 48, eight source and sink seeds). In these runs
+       the datapath stalls only between slot positions 8 and 68, and the swap
+       is made near position 79, so no run stalls in the swap cycle itself.
 
 Streams and stalls
 ------------------
@@ -814,13 +834,18 @@ Resets and handshakes
      - apb_reset
    * - ``presetn`` while RECORD_PENDING is 1
      - See Register reset alone.
-     - none (C-10)
+     - record_apb_reset (once before the core takes a record start, which is
+       dropped, and once after it, while the record start still runs)
    * - ``core_rst_n`` while RECORD_PENDING is 1
      - See Core reset alone.
-     - none (C-11)
+     - record_core_reset (the new record starts from sample 0 and
+       RECORD_PENDING returns to 0)
 
-Cases without a bench run
--------------------------
+Case without a bench run
+------------------------
+
+Every case in the tables above has a bench run except the one below, whose
+outcome the source rule leaves unspecified.
 
 .. list-table::
    :header-rows: 1
@@ -828,64 +853,8 @@ Cases without a bench run
 
    * - Case
      - Requests
-     - What a run must do
-   * - C-1
-     - Offset written while valid pairs stream
-     - Keep the source at full rate, write OFFSET_UPPER in mid-stream, read
-       PAIR_COUNT before the write and after ACTIVE_CONFIG shows the value,
-       and accept the output of the model for a change at any one pair
-       boundary in between.
-   * - C-2
-     - ACCUM_LENGTH changed inside a period
-     - Write K = 20 after 8 pairs of a 16-pair period and check the restart:
-       no fit at pair 15, the next at the pair of the change plus 19, with
-       FIT_COUNT and the taps of the model.
-   * - C-3
-     - FIT_ENABLE to 0 and back to 1
-     - Clear FIT_ENABLE in mid-period after taps are in use, check that
-       FIT_COUNT stays and the output keeps the taps, then set it again and
-       check the restart.
-   * - C-4
-     - Two registers written back to back
-     - Write both offsets back to back while pairs stream, and accept the
-       model's output for any split of the two values over the pairs.
-   * - C-5
-     - Threshold written near a period end
-     - Change POWER_THRESHOLD across the acceptance level between pairs e and
-       e + 17, and accept either outcome of that fit.
-   * - C-6
-     - RECORD_START while RECORD_PENDING is 1
-     - Write RECORD_START twice before RECORD_PENDING falls, and check one
-       record start against the model.
-   * - C-7
-     - Configuration written while RECORD_PENDING is 1
-     - Write an offset right after RECORD_START, and accept the model's
-       output for the value applied before or at the emptying slot start,
-       with one restart.
-   * - C-8
-     - Restart near a fit, by an offset change or a record start
-     - Restart while a fit runs (p up to e + 13), at e + 17 and beyond e + 20
-       with K = 16, and check FIT_COUNT, the four fit registers, TAPS_VALID
-       and the output against the outcome above.
-   * - C-9
-     - Swap during a stall
-     - Run the backpressure sink for at least 33 valid pairs with K = 16,
-       so that the swap at pair 32 meets its slow phases, and check the
-       output bit-exact.
-   * - C-10
-     - ``presetn`` during a record start
-     - Reset the register file once before and once after the core has
-       taken a record start, and check RECORD_PENDING, ``s_axis_tready`` and
-       the records' output.
-   * - C-11
-     - ``core_rst_n`` during a record start
-     - Reset the core while RECORD_PENDING is 1 and check that the new record
-       starts from sample 0 and RECORD_PENDING returns to 0.
+     - Reason
    * - C-12
      - Lead of more than 31 samples
-     - None. The outcome outside the source rule is not specified, so no run
-       can check it.
-   * - C-13
-     - Offset above 31 written
-     - Write 32 to OFFSET_LOWER and OFFSET_UPPER and check ``apb_pslverr``,
-       the read-back value and ACTIVE_CONFIG.
+     - The outcome outside the source rule is not specified, so no run can
+       check it.

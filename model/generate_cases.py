@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import contextlib
+import copy
 import filecmp
+import itertools
 import os
 import sys
 import tempfile
@@ -359,6 +362,512 @@ def write_case(case, folder):
     return len(outputs) // model.KEEP_COUNT, len(outputs)
 
 
+# interface cases
+#
+# Each case runs one situation of the interface document's tables of requests that meet. The
+# kind of an event sits in bits 15:12 of its address word. Where the document leaves an order
+# free, every outcome that it allows is generated as one alternative, and the bench accepts a
+# run that matches any alternative whose boundaries lie inside the window that it observed.
+
+KIND_WRITE = 0
+KIND_STREAM_WRITE = 1
+KIND_STREAM_NEXT = 2
+KIND_CHECKPOINT = 3
+KIND_RECORD_TWICE = 4
+KIND_RECORD_WRITE = 5
+KIND_RECORD_APB_RESET_EARLY = 6
+KIND_RECORD_APB_RESET_LATE = 7
+KIND_RECORD_CORE_RESET = 8
+KIND_REJECTED_WRITE = 9
+
+WAITING_KINDS = (KIND_WRITE, KIND_CHECKPOINT, KIND_RECORD_APB_RESET_EARLY, KIND_REJECTED_WRITE)
+OPEN_END = 0xFFFF
+SETTLE_PCLK = 400
+CHOICES_FILE = "choices.hex"
+STATUS_READS = (model.ADDRESS_STATUS, model.ADDRESS_FIT_COUNT, model.ADDRESS_PAIR_COUNT,
+                model.ADDRESS_ACTIVE_CONFIG, model.ADDRESS_FIT_PHASE_INTERCEPT,
+                model.ADDRESS_FIT_PHASE_SLOPE, model.ADDRESS_FIT_GAIN_INTERCEPT,
+                model.ADDRESS_FIT_GAIN_SLOPE)
+# a snapshot freed by a cancelled swap is fitted at a time that the document leaves open
+RESTART_READS = (model.ADDRESS_STATUS, model.ADDRESS_PAIR_COUNT, model.ADDRESS_ACTIVE_CONFIG)
+
+
+class InterfaceCore(model.Core):
+    """The model's core under the restart rule of the interface document.
+
+    Every period that ends is fitted and counted, also when a restart cancels its swap, so a
+    snapshot that waits for a swap that a restart cancels is fitted after the restart. Until the
+    next pair it is unsettled, and a reading that depends on it is refused. dropped_swaps names
+    swaps that a restart between e + 18 and e + 20 keeps from use, which the document allows."""
+
+    def __init__(self, lower, upper, dropped_swaps=()):
+        super().__init__(lower, upper, strict=False)
+        self.dropped_swaps = set(dropped_swaps)
+        self.unsettled = []
+        self.hidden = []
+
+    def restart(self, pair):
+        waiting = [pending for pending in self.fits if pending.start_pair >= pair]
+        for pending in waiting:
+            pending.start_pair = pair - 1
+        self.unsettled += waiting
+        super().restart(pair)
+
+    def process_pair(self):
+        self.unsettled = []
+        if self.swaps and self.swaps[0][0] == self.pair_count and self.pair_count in self.dropped_swaps:
+            self.swaps.pop(0)
+        super().process_pair()
+
+    def settle(self):
+        if self.restart_next:
+            self.restart(self.pair_count)
+            self.restart_next = False
+
+    def completed_fits(self):
+        return [f for f in super().completed_fits() if f not in self.hidden]
+
+    def readings(self, addresses=STATUS_READS):
+        values = dict(self.status())
+        self.hidden = self.unsettled
+        before = dict(self.status())
+        self.hidden = []
+        for address in addresses:
+            assert values[address] == before[address], "register 0x%03x waits for an unsettled fit" % address
+        return [(address, values[address]) for address in addresses]
+
+
+class InterfaceEvent(model.Event):
+    def __init__(self, kind, lower_sent, upper_sent, address=0, data=0):
+        super().__init__(0, lower_sent, upper_sent, address, data)
+        self.kind = kind
+        self.reads = STATUS_READS
+
+
+class InterfaceCase(Case):
+    def __init__(self, name, seed, summary):
+        super().__init__(name, seed)
+        self.summary = summary
+        # candidates of each observed boundary: (boundary, lowest, highest pair it stands for)
+        self.slots = []
+        self.dropped = [()]
+
+    def event(self, kind, address=0, data=0, lower_sent=None, upper_sent=None):
+        lower_sent = len(self.lower) if lower_sent is None else lower_sent
+        upper_sent = len(self.upper) if upper_sent is None else upper_sent
+        event = InterfaceEvent(kind, lower_sent, upper_sent, address, data)
+        self.events.append(event)
+        return event
+
+    def write(self, address, data, lower_sent=None, upper_sent=None):
+        return self.event(KIND_WRITE, address, data, lower_sent, upper_sent)
+
+    def stream(self, address, data, trigger=None, candidates=()):
+        kind = KIND_STREAM_NEXT if trigger is None else KIND_STREAM_WRITE
+        event = self.event(kind, address, data)
+        event.pair_count = 0 if trigger is None else trigger
+        self.slots.append(list(candidates))
+        return event
+
+    def record_write(self, address, data, candidates):
+        self.slots.append(list(candidates))
+        return self.event(KIND_RECORD_WRITE, address, data)
+
+    def checkpoint(self, lower_sent, upper_sent, reads=STATUS_READS, settle=SETTLE_PCLK):
+        event = self.event(KIND_CHECKPOINT, 0, settle, lower_sent, upper_sent)
+        event.reads = reads
+        return event
+
+    def finish(self):
+        # a write in mid-stream lets the source run on to the next stop point
+        stops = [e for e in self.events if e.kind not in (KIND_STREAM_WRITE, KIND_STREAM_NEXT)]
+        for event in self.events:
+            if event.kind in (KIND_STREAM_WRITE, KIND_STREAM_NEXT):
+                later = [e for e in stops if self.events.index(e) > self.events.index(event)]
+                limit = later[0] if later else None
+                event.lower_sent = limit.lower_sent if limit else len(self.lower)
+                event.upper_sent = limit.upper_sent if limit else len(self.upper)
+
+
+def boundaries(first, last, open_last=False):
+    candidates = [(b, b, b) for b in range(first, last + 1)]
+    if open_last:
+        candidates[-1] = (last, last, OPEN_END)
+    return candidates
+
+
+def drive(case, choice, dropped):
+    """Outputs, readings and stop-point pair counts of one allowed outcome of a case."""
+    candidate = iter(choice)
+    core = InterfaceCore(case.lower, case.upper, dropped)
+    epoch = (0, 0)
+    pending = []
+    earlier_outputs = []
+    record_outputs = 0
+    readings = []
+    counts = []
+
+    def run_pairs(lower_sent, upper_sent):
+        while True:
+            due = [w for w in pending if w[0] == core.pair_count]
+            for item in due:
+                pending.remove(item)
+                core.write(item[1], item[2])
+            if not core.pair_ready(lower_sent - epoch[0], upper_sent - epoch[1]):
+                return
+            core.process_pair()
+
+    def record_start(event):
+        core.write(model.ADDRESS_CONTROL, core.registers.fit_enable | 2)
+        core.set_record_base(event.lower_sent - epoch[0], event.upper_sent - epoch[1])
+
+    for event in case.events:
+        if event.kind in (KIND_STREAM_WRITE, KIND_STREAM_NEXT, KIND_RECORD_WRITE):
+            boundary, _, last = next(candidate)
+            pending.append((boundary, event.address, event.data))
+            if event.kind != KIND_RECORD_WRITE:
+                continue
+        run_pairs(event.lower_sent, event.upper_sent)
+        assert not pending, "%s: a write is due after its stop point" % case.name
+        counts.append(core.pair_count)
+
+        if event.kind == KIND_WRITE:
+            core.write(event.address, event.data)
+            if event.address == model.ADDRESS_CONTROL and event.data & 2:
+                core.set_record_base(event.lower_sent - epoch[0], event.upper_sent - epoch[1])
+        elif event.kind == KIND_CHECKPOINT:
+            core.settle()
+            readings.append(core.readings(event.reads))
+        elif event.kind in (KIND_RECORD_APB_RESET_EARLY, KIND_RECORD_APB_RESET_LATE):
+            # presetn returns the register file to its defaults, which the core already applies
+            assert core.registers.__dict__ == model.Configuration().__dict__
+            if event.kind == KIND_RECORD_APB_RESET_LATE:
+                record_start(event)
+        elif event.kind == KIND_RECORD_CORE_RESET:
+            earlier_outputs = core.outputs
+            record_outputs = len(earlier_outputs)
+            registers = core.registers
+            epoch = (event.lower_sent, event.upper_sent)
+            core = InterfaceCore(case.lower[epoch[0]:], case.upper[epoch[1]:], dropped)
+            core.registers = registers.copy()
+            core.config = registers.copy()
+        elif event.kind in (KIND_RECORD_TWICE, KIND_RECORD_WRITE):
+            # a value that arrives after the emptying slot start must give the same record
+            if event.kind == KIND_RECORD_WRITE and last == OPEN_END:
+                assert core.pair_count == boundary, "%s: the written value completes another pair" % case.name
+            record_start(event)
+
+    run_pairs(len(case.lower), len(case.upper))
+    assert not pending
+    readings.append(core.readings())
+    return earlier_outputs + core.outputs, readings, counts, record_outputs, core
+
+
+@contextlib.contextmanager
+def shared_transforms():
+    """The outcomes of one case share most windows, so each transform is computed once."""
+    originals = (model.forward_fft, model.inverse_fft)
+
+    def remembered(function):
+        table = {}
+
+        def call(frame):
+            key = tuple(frame)
+            if key not in table:
+                table[key] = function(frame)
+            return list(table[key])
+        return call
+
+    model.forward_fft, model.inverse_fft = (remembered(f) for f in originals)
+    try:
+        yield
+    finally:
+        model.forward_fft, model.inverse_fft = originals
+
+
+def outcomes(case):
+    choices = []
+    with shared_transforms():
+        for choice in itertools.product(*case.slots):
+            for dropped in case.dropped:
+                outputs, readings, counts, record_outputs, core = drive(case, choice, dropped)
+                choices.append((choice, outputs, readings, counts, record_outputs, core))
+    return choices
+
+
+def build_interface(case):
+    case.finish()
+    choices = outcomes(case)
+    reference = choices[0]
+    got = summary(reference[5])
+    if got != case.summary:
+        raise AssertionError("%s: %s, expected %s" % (case.name, got, case.summary))
+
+    waiting = [e for e in case.events if e.kind not in (KIND_STREAM_WRITE, KIND_STREAM_NEXT)]
+    for index, event in enumerate(waiting):
+        counts = {choice[3][index] for choice in choices}
+        if event.kind in WAITING_KINDS and len(counts) > 1:
+            raise AssertionError("%s: stop point %d ends at pair counts %s"
+                                 % (case.name, index, sorted(counts)))
+        event.pair_count = reference[3][index]
+
+    lengths = {len(choice[1]) for choice in choices}
+    if len(lengths) != 1:
+        raise AssertionError("%s: outcomes differ in length %s" % (case.name, sorted(lengths)))
+    shapes = {tuple(tuple(a for a, _ in reads) for reads in choice[2]) for choice in choices}
+    assert len(shapes) == 1
+
+    blocks = []
+    known = {}
+    table = []
+    for choice in choices:
+        indices = []
+        outputs = choice[1]
+        for start in range(0, len(outputs), model.KEEP_COUNT):
+            block = tuple(outputs[start:start + model.KEEP_COUNT])
+            if block not in known:
+                known[block] = len(blocks)
+                blocks.append(block)
+            indices.append(known[block])
+        checkpoints, final = choice[2][:-1], choice[2][-1]
+        entries = [(number + 1, address, value) for number, reads in enumerate(checkpoints)
+                   for address, value in reads]
+        entries += [(0, address, value) for address, value in final]
+        table.append((choice[0], indices, entries))
+
+    words = [len(table), len(table[0][1]), len(case.slots), len(table[0][2])]
+    for candidates, indices, entries in table:
+        for _, low, high in candidates:
+            words += [low, high]
+        words += indices
+        for number, address, value in entries:
+            words += [(number << 16) | address, value]
+
+    outputs = [sample for block in blocks for sample in block]
+    record_outputs = reference[4]
+    meta = [len(case.lower), len(case.upper), len(outputs)]
+    core_reset = [e for e in case.events if e.kind == KIND_RECORD_CORE_RESET]
+    if core_reset:
+        meta += [core_reset[0].lower_sent, core_reset[0].upper_sent, record_outputs]
+    else:
+        meta += [0, 0, 0]
+    meta += [case.seed, reference[5].config.accum_length]
+    return outputs, words, meta
+
+
+def write_interface_case(case, folder):
+    outputs, words, meta = build_interface(case)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "lower.hex"), [sample_word(s) for s in case.lower])
+    write_lines(os.path.join(folder, "upper.hex"), [sample_word(s) for s in case.upper])
+    events = []
+    for event in case.events:
+        word = copy.copy(event)
+        word.address = event.address | (event.kind << 12)
+        events.append(event_word(word))
+    write_lines(os.path.join(folder, "events.hex"), events + ["f" * 24])
+    write_lines(os.path.join(folder, "expected.hex"), [output_word(s) for s in outputs])
+    write_lines(os.path.join(folder, "status.hex"), ["f" * 12])
+    write_lines(os.path.join(folder, "meta.hex"), ["%08x" % word for word in meta])
+    write_lines(os.path.join(folder, CHOICES_FILE), ["%08x" % (word & 0xFFFFFFFF) for word in words])
+    return words[0], len(outputs) // model.KEEP_COUNT
+
+
+def fits_of(pairs, accepted=True):
+    return [(pair, accepted) for pair in pairs]
+
+
+def offset_stream():
+    case = InterfaceCase("offset_stream", 113, {"pairs": 52, "fits": fits_of([20, 36]), "taps_valid": 1})
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    upper_path = signals.Path(0.96, degrees(40), delay(-2.7))
+    case.append(*bands(components, samples_for(52) + 9, upper_path=upper_path))
+    case.stream(model.ADDRESS_OFFSET_UPPER, 3, trigger=5, candidates=boundaries(5, 16))
+    return case
+
+
+def length_change():
+    case = InterfaceCase("length_change", 114, {"pairs": 52, "fits": fits_of([27, 47]), "taps_valid": 1})
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    upper_path = signals.Path(1.04, degrees(-25), delay(0.31))
+    case.append(*bands(components, samples_for(52) + 11, upper_path=upper_path))
+    case.write(model.ADDRESS_ACCUM_LENGTH, 20, samples_for(8), samples_for(8))
+    # a fit at pair 15 would be counted by now
+    case.checkpoint(samples_for(26), samples_for(26))
+    return case
+
+
+def fit_pause():
+    case = InterfaceCase("fit_pause", 115, {"pairs": 116, "fits": fits_of([23, 95]), "taps_valid": 1})
+    case.write(model.ADDRESS_ACCUM_LENGTH, 24)
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    upper_path = signals.Path(0.97, degrees(75), delay(-0.45))
+    case.append(*bands(components, samples_for(116) + 5, upper_path=upper_path))
+    # FIT_ENABLE falls 21 pairs into the second period and stays low for more than a period
+    case.checkpoint(samples_for(45), samples_for(45))
+    case.write(model.ADDRESS_CONTROL, 0, samples_for(45), samples_for(45))
+    case.checkpoint(samples_for(72), samples_for(72))
+    case.write(model.ADDRESS_CONTROL, 1, samples_for(72), samples_for(72))
+    return case
+
+
+def offset_pair():
+    case = InterfaceCase("offset_pair", 116, {"pairs": 40, "fits": fits_of([20, 36]), "taps_valid": 1})
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    upper_path = signals.Path(1.02, degrees(-65), delay(-3.6))
+    lower_path = signals.Path(1.0, 0, delay(-4.2))
+    case.append(*bands(components, samples_for(40) + 7, lower_path, upper_path))
+    case.stream(model.ADDRESS_OFFSET_LOWER, 4, trigger=5, candidates=boundaries(5, 13))
+    case.stream(model.ADDRESS_OFFSET_UPPER, 7, candidates=boundaries(5, 13))
+    return case
+
+
+def acceptance_levels(lower, upper):
+    """Thresholds just below and at the lowest crossover power of the fits of a plain run."""
+    core = InterfaceCore(lower, upper)
+    core.advance_to(len(lower), len(upper))
+    levels = [min(p >> 9 for p in f.result.powers) for f in core.fits]
+    return min(levels) // 2, max(levels)
+
+
+def threshold_edge():
+    fits = [(15, True), (31, False), (47, False), (63, True), (79, True), (95, True)]
+    summary = {"pairs": 100, "fits": fits, "taps_valid": 1}
+    case = InterfaceCase("threshold_edge", 117, summary)
+    components = scene(case.generator)
+    upper_path = signals.Path(0.95, degrees(-40), delay(0.22))
+    lower, upper = bands(components, samples_for(100) + 3, upper_path=upper_path)
+    low, high = acceptance_levels(lower, upper)
+    case.write(model.ADDRESS_POWER_THRESHOLD, low)
+    case.append(lower, upper)
+    # each write lands after the slot start of pair e + 1, so the fit of pair e - 16 is settled,
+    # and the fit of pair e may take either value
+    case.stream(model.ADDRESS_POWER_THRESHOLD, high, trigger=33, candidates=[(31, 16, 31), (32, 32, 47)])
+    case.stream(model.ADDRESS_POWER_THRESHOLD, low, trigger=65, candidates=[(63, 48, 63), (64, 64, 79)])
+    return case
+
+
+def record_twice():
+    case = InterfaceCase("record_twice", 118, {"pairs": 50, "fits": fits_of([27, 43]), "taps_valid": 1})
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    upper_path = signals.Path(1.01, degrees(10), delay(0.2))
+    case.append(*bands(components, samples_for(12) + 21, upper_path=upper_path))
+    case.event(KIND_RECORD_TWICE, model.ADDRESS_CONTROL, 3)
+    components = scene(case.generator)
+    upper_path = signals.Path(0.94, degrees(-70), delay(-0.3))
+    case.append(*bands(components, samples_for(38) + 4, upper_path=upper_path))
+    return case
+
+
+def record_offset():
+    case = InterfaceCase("record_offset", 119, {"pairs": 52, "fits": fits_of([27, 43]), "taps_valid": 1})
+    case.write(model.ADDRESS_OFFSET_LOWER, 6)
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    lower_path = signals.Path(1.0, 0, delay(-6.1))
+    case.append(*bands(components, samples_for(12) + 10, lower_path))
+    # the offset falls, so a value that arrives late cannot complete another pair of record A
+    case.record_write(model.ADDRESS_OFFSET_LOWER, 2, boundaries(6, 12, open_last=True))
+    components = scene(case.generator)
+    lower_path = signals.Path(1.0, 0, delay(-2.1))
+    case.append(*bands(components, samples_for(40) + 6, lower_path))
+    return case
+
+
+def restart_fit():
+    fits = fits_of([15, 31, 51, 77, 93, 109, 125])
+    case = InterfaceCase("restart_fit", 120, {"pairs": 136, "fits": fits, "taps_valid": 1})
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    upper_path = signals.Path(0.96, degrees(35), delay(-2.2))
+    case.append(*bands(components, samples_for(94), upper_path=upper_path))
+
+    # pair 36: e + 21 for e = 15, so its taps stay, and e + 5 for e = 31
+    case.write(model.ADDRESS_OFFSET_UPPER, 2, samples_for(36), samples_for(36))
+    case.checkpoint(samples_for(36), samples_for(36))
+
+    # pairs e + 1 to e + 7 for e = 51, while its fit runs
+    case.stream(model.ADDRESS_OFFSET_UPPER, 4, trigger=52, candidates=boundaries(52, 58))
+    case.checkpoint(samples_for(62), samples_for(62))
+    case.write(model.ADDRESS_OFFSET_UPPER, 1, samples_for(62), samples_for(62))
+
+    # pair 94: record start at e + 17 for e = 77, while the snapshot of pair 93 waits
+    case.write(model.ADDRESS_CONTROL, 3)
+    case.checkpoint(len(case.lower), len(case.upper), RESTART_READS)
+
+    # pair 128: e + 19 for e = 109, so the swap at pair 126 may or may not be made
+    components = scene(case.generator)
+    upper_path = signals.Path(1.03, degrees(-55), delay(-1.6))
+    base = len(case.lower)
+    case.append(*bands(components, samples_for(42) + 7, upper_path=upper_path))
+    case.write(model.ADDRESS_OFFSET_UPPER, 5, base + samples_for(34), base + samples_for(34))
+    case.checkpoint(base + samples_for(34), base + samples_for(34), RESTART_READS)
+    case.dropped = [(), (126,)]
+    return case
+
+
+def swap_stall():
+    case = InterfaceCase("swap_stall", 121, {"pairs": 50, "fits": fits_of([15, 31, 47]), "taps_valid": 1})
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    upper_path = signals.Path(0.98, degrees(-95), delay(0.27))
+    case.append(*bands(components, samples_for(50) + 5, upper_path=upper_path))
+    return case
+
+
+def record_apb_reset():
+    case = InterfaceCase("record_apb_reset", 122, {"pairs": 54, "fits": fits_of([29, 45]), "taps_valid": 1})
+    components = scene(case.generator)
+    upper_path = signals.Path(1.05, degrees(20), delay(0.12))
+    case.append(*bands(components, samples_for(14) + 12, upper_path=upper_path))
+    # the first record start is dropped, so record A goes on to pair 13
+    stop = samples_for(10) + 20
+    case.event(KIND_RECORD_APB_RESET_EARLY, model.ADDRESS_CONTROL, 3, stop, stop)
+    case.event(KIND_RECORD_APB_RESET_LATE, model.ADDRESS_CONTROL, 3)
+    components = scene(case.generator)
+    upper_path = signals.Path(0.95, degrees(-30), delay(-0.35))
+    case.append(*bands(components, samples_for(40) + 3, upper_path=upper_path))
+    return case
+
+
+def record_core_reset():
+    case = InterfaceCase("record_core_reset", 123, {"pairs": 40, "fits": fits_of([15, 31]), "taps_valid": 1})
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    upper_path = signals.Path(0.97, degrees(5), delay(0.4))
+    case.append(*bands(components, samples_for(14) + 10, upper_path=upper_path))
+    case.event(KIND_RECORD_CORE_RESET, model.ADDRESS_CONTROL, 3)
+    components = scene(case.generator)
+    upper_path = signals.Path(1.02, degrees(-45), delay(-0.15))
+    case.append(*bands(components, samples_for(40) + 6, upper_path=upper_path))
+    return case
+
+
+def offset_range():
+    case = InterfaceCase("offset_range", 124, {"pairs": 40, "fits": fits_of([15, 31]), "taps_valid": 1})
+    case.write(model.ADDRESS_OFFSET_LOWER, 5)
+    case.write(model.ADDRESS_OFFSET_UPPER, 9)
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    components = scene(case.generator)
+    case.append(*bands(components, samples_for(40) + 2, signals.Path(1.0, 0, delay(-5.3)),
+                       signals.Path(0.99, degrees(50), delay(-9.2))))
+    # the low five bits of the last two values differ from the offsets held
+    for address, data in ((model.ADDRESS_OFFSET_LOWER, 32), (model.ADDRESS_OFFSET_UPPER, 32),
+                          (model.ADDRESS_OFFSET_LOWER, 0x80000009), (model.ADDRESS_OFFSET_UPPER, 0x105)):
+        case.event(KIND_REJECTED_WRITE, address, data, samples_for(8), samples_for(8))
+    return case
+
+
+INTERFACE_BUILDERS = (offset_stream, length_change, fit_pause, offset_pair, threshold_edge, record_twice,
+                      record_offset, restart_fit, swap_stall, record_apb_reset, record_core_reset,
+                      offset_range)
+
+
 def generate(root, verbose):
     for builder in BUILDERS:
         case = builder()
@@ -366,20 +875,28 @@ def generate(root, verbose):
         if verbose:
             print("%-14s %5d lower %5d upper %3d pairs %5d outputs %2d events"
                   % (case.name, len(case.lower), len(case.upper), pairs, outputs, len(case.events)))
+    for builder in INTERFACE_BUILDERS:
+        case = builder()
+        alternatives, blocks = write_interface_case(case, os.path.join(root, case.name))
+        if verbose:
+            print("%-17s %5d lower %5d upper %3d outcomes %4d blocks %2d events"
+                  % (case.name, len(case.lower), len(case.upper), alternatives, blocks, len(case.events)))
 
 
 def compare(expected_root, actual_root):
     differences = []
     names = sorted(set(os.listdir(expected_root)) | set(os.listdir(actual_root)))
     for name in names:
-        for filename in FILES:
+        optional = (CHOICES_FILE,) if any(os.path.exists(os.path.join(root, name, CHOICES_FILE))
+                                          for root in (expected_root, actual_root)) else ()
+        for filename in FILES + optional:
             expected = os.path.join(expected_root, name, filename)
             actual = os.path.join(actual_root, name, filename)
             if not os.path.exists(expected) or not os.path.exists(actual):
                 differences.append("%s/%s missing" % (name, filename))
             elif not filecmp.cmp(expected, actual, shallow=False):
                 differences.append("%s/%s differs" % (name, filename))
-        extra = set(os.listdir(os.path.join(actual_root, name))) - set(FILES) if os.path.isdir(
+        extra = set(os.listdir(os.path.join(actual_root, name))) - set(FILES + optional) if os.path.isdir(
             os.path.join(actual_root, name)) else set()
         differences += ["%s/%s not generated" % (name, filename) for filename in sorted(extra)]
     return differences

@@ -200,6 +200,46 @@ module sorong_bst_tb;
   logic [31:0] shadow_cross_threshold = 32'h0;
   int latency_seen = -1;
 
+  // interface cases
+  localparam int KIND_WRITE = 0;
+  localparam int KIND_STREAM_WRITE = 1;
+  localparam int KIND_STREAM_NEXT = 2;
+  localparam int KIND_CHECKPOINT = 3;
+  localparam int KIND_RECORD_TWICE = 4;
+  localparam int KIND_RECORD_WRITE = 5;
+  localparam int KIND_RECORD_APB_RESET_EARLY = 6;
+  localparam int KIND_RECORD_APB_RESET_LATE = 7;
+  localparam int KIND_RECORD_CORE_RESET = 8;
+  localparam int KIND_REJECTED_WRITE = 9;
+  localparam int CHOICE_DEPTH = 32768;
+  localparam int CHOICE_LIMIT = 128;
+  localparam int SLOT_LIMIT = 4;
+  localparam int TAP_LAG_PAIRS = 17;
+  localparam int THRESHOLD_MARGIN_PAIRS = 5;
+
+  bit interface_run = 1'b0;
+  bit source_hold = 1'b0;
+  logic [31:0] choices [0:CHOICE_DEPTH-1];
+  int block_words = 0;
+  int choice_total = 0;
+  int choice_blocks = 0;
+  int choice_slots = 0;
+  int choice_entries = 0;
+  int choice_stride = 0;
+  bit choice_alive [CHOICE_LIMIT];
+  bit choice_status [CHOICE_LIMIT];
+  int choice_diverged [CHOICE_LIMIT];
+  logic [31:0] choice_wanted [CHOICE_LIMIT];
+  bit choices_exhausted = 1'b0;
+  int slot_count = 0;
+  int slot_before [SLOT_LIMIT];
+  int slot_low [SLOT_LIMIT];
+  int slot_high [SLOT_LIMIT];
+  bit slot_done [SLOT_LIMIT];
+  logic [11:0] slot_address [SLOT_LIMIT];
+  logic [31:0] slot_value [SLOT_LIMIT];
+  int checkpoint_count = 0;
+
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
     value = state;
@@ -319,6 +359,19 @@ module sorong_bst_tb;
         gap_max = 6;
         sink_mode = SINK_RANDOM;
         sink_ready_percent = 75;
+      end
+      "offset_stream", "length_change", "fit_pause", "offset_pair", "threshold_edge", "record_twice",
+      "record_offset", "restart_fit", "record_apb_reset", "record_core_reset", "offset_range": begin
+        interface_run = 1'b1;
+      end
+      "swap_stall": begin
+        interface_run = 1'b1;
+        gap_percent = 30;
+        gap_max = 8;
+        sink_mode = SINK_RANDOM;
+        sink_ready_percent = 90;
+        sink_slow_percent = 30;
+        sink_phase_cycles = 512;
       end
       default: begin
         report_error($sformatf("unknown run '%s'", test_name));
@@ -500,7 +553,9 @@ module sorong_bst_tb;
       end else begin
         logic expected_last;
         expected_last = ((sink_index - sink_base) % BLOCK_LENGTH) == BLOCK_LENGTH - 1;
-        if (m_axis_tdata !== expected_samples[sink_index] || m_axis_tlast !== expected_last) begin
+        if (interface_run) begin
+          compare_outcomes(expected_last);
+        end else if (m_axis_tdata !== expected_samples[sink_index] || m_axis_tlast !== expected_last) begin
           mismatch_count++;
           report_error($sformatf("beat %0d (block %0d sample %0d): expected %08x tlast %b, got %08x tlast %b",
                                  sink_index, (sink_index - sink_base) / BLOCK_LENGTH,
@@ -627,7 +682,7 @@ module sorong_bst_tb;
       endcase
 
       // AXI4-Stream: no valid beat while the reset is low, the power-up reset included
-      if ((core_reset_started && !core_reset_released) || !core_rst_n) begin
+      if ((core_reset_started && !core_reset_released) || !core_rst_n || source_hold) begin
         s_axis_tvalid <= 1'b0;
       end else begin
         if (!beat_pending) begin
@@ -1046,6 +1101,506 @@ module sorong_bst_tb;
       $display("FIGURE latency_cycles %0d", latency_seen);
   endtask
 
+  // outcome table
+  task automatic load_choices();
+    string path;
+    path = {case_folder, "choices.hex"};
+    if (!file_exists(path)) begin
+      report_error({"missing case file ", path});
+      return;
+    end
+    foreach (choices[i])
+      choices[i] = '0;
+    $readmemh(path, choices);
+    block_words = output_total;
+    choice_total = int'(choices[0]);
+    choice_blocks = int'(choices[1]);
+    choice_slots = int'(choices[2]);
+    choice_entries = int'(choices[3]);
+    choice_stride = 2 * choice_slots + choice_blocks + 2 * choice_entries;
+    if (choice_total < 1 || choice_total > CHOICE_LIMIT || choice_slots > SLOT_LIMIT || choice_blocks < 1 ||
+        choice_blocks * BLOCK_LENGTH > OUTPUT_DEPTH || 4 + choice_total * choice_stride > CHOICE_DEPTH) begin
+      report_error($sformatf("outcome table of %0d outcomes, %0d blocks, %0d boundaries out of range",
+                             choice_total, choice_blocks, choice_slots));
+      return;
+    end
+    for (int a = 0; a < choice_total; a++) begin
+      for (int k = 0; k < choice_blocks; k++) begin
+        if ((choice_word(a, 2 * choice_slots + k) + 1) * BLOCK_LENGTH > block_words)
+          report_error($sformatf("outcome %0d names block %0d beyond the %0d expected words", a,
+                                 choice_word(a, 2 * choice_slots + k), block_words));
+      end
+      choice_alive[a] = 1'b1;
+      choice_status[a] = 1'b1;
+      choice_diverged[a] = -1;
+    end
+    output_total = choice_blocks * BLOCK_LENGTH;
+    $display("%s: %0d allowed outcomes of %0d outputs, %0d observed boundaries", test_name, choice_total,
+             output_total, choice_slots);
+  endtask
+
+  function automatic int choice_word(input int choice, input int offset);
+    return int'(choices[4 + choice * choice_stride + offset]);
+  endfunction
+
+  function automatic logic [31:0] entry_key(input int choice, input int entry);
+    return choices[4 + choice * choice_stride + 2 * choice_slots + choice_blocks + 2 * entry];
+  endfunction
+
+  function automatic logic [31:0] entry_value(input int choice, input int entry);
+    return choices[4 + choice * choice_stride + 2 * choice_slots + choice_blocks + 2 * entry + 1];
+  endfunction
+
+  // every outcome still alive is compared, and the beat fails only when none is left
+  task automatic compare_outcomes(input logic expected_last);
+    int alive;
+    int block;
+    int latest;
+    logic [31:0] wanted;
+    alive = 0;
+    latest = -1;
+    block = sink_index / BLOCK_LENGTH;
+    for (int a = 0; a < choice_total; a++) begin
+      if (!choice_alive[a])
+        continue;
+      wanted = expected_samples[choice_word(a, 2 * choice_slots + block) * BLOCK_LENGTH +
+                                sink_index % BLOCK_LENGTH];
+      if (m_axis_tdata !== wanted) begin
+        choice_alive[a] = 1'b0;
+        choice_diverged[a] = sink_index;
+        choice_wanted[a] = wanted;
+        latest = a;
+      end else begin
+        alive++;
+      end
+    end
+    if (m_axis_tlast !== expected_last) begin
+      mismatch_count++;
+      report_error($sformatf("beat %0d (block %0d sample %0d): tlast %b, expected %b", sink_index,
+                             (sink_index - sink_base) / BLOCK_LENGTH, (sink_index - sink_base) % BLOCK_LENGTH,
+                             m_axis_tlast, expected_last));
+    end
+    if (alive == 0 && !choices_exhausted) begin
+      choices_exhausted = 1'b1;
+      mismatch_count++;
+      report_error($sformatf("beat %0d (block %0d sample %0d): got %08x, and no outcome gives it (%0d expects %08x)",
+                             sink_index, (sink_index - sink_base) / BLOCK_LENGTH,
+                             (sink_index - sink_base) % BLOCK_LENGTH, m_axis_tdata, latest, choice_wanted[latest]));
+    end
+  endtask
+
+  // Reads the registers of one checkpoint (0 for the end of the run) and drops the outcomes that
+  // disagree. Once none is left, every register is still compared with all of them, so each miss shows.
+  task automatic check_readings(input int tag, input string what);
+    logic [31:0] key;
+    logic [31:0] value;
+    int agreeing;
+    int first;
+    bit any_left;
+    for (int j = 0; j < choice_entries; j++) begin
+      key = entry_key(0, j);
+      if (int'(key[31:16]) != tag)
+        continue;
+      apb_read(key[11:0], value);
+      any_left = 1'b0;
+      for (int a = 0; a < choice_total; a++)
+        any_left |= choice_status[a];
+      agreeing = 0;
+      first = -1;
+      for (int a = 0; a < choice_total; a++) begin
+        if (any_left && !choice_status[a])
+          continue;
+        if (first < 0)
+          first = a;
+        if (entry_value(a, j) === value)
+          agreeing++;
+        else
+          choice_status[a] = 1'b0;
+      end
+      if (agreeing == 0)
+        report_error($sformatf("%s: register %03x reads %08x, expected %08x (outcome %0d)", what, key[11:0],
+                               value, entry_value(first, j), first));
+    end
+  endtask
+
+  function automatic bit slot_allows(input int choice);
+    for (int s = 0; s < choice_slots; s++) begin
+      if (choice_word(choice, 2 * s + 1) < slot_low[s] || choice_word(choice, 2 * s) > slot_high[s])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic outcome_checks();
+    int matched;
+    int shown;
+    bit covered;
+    check_readings(0, "end of run");
+
+    // a boundary seen outside the generated outcomes cannot be judged, so it fails
+    for (int s = 0; s < choice_slots; s++) begin
+      if (!slot_done[s]) begin
+        report_error($sformatf("boundary %0d was never observed", s));
+        continue;
+      end
+      $display("%s: boundary %0d (%03x <= %0d) lies in pairs %0d to %0d", test_name, s, slot_address[s],
+               slot_value[s], slot_low[s], slot_high[s]);
+      for (int p = slot_low[s]; p <= slot_high[s]; p++) begin
+        covered = 1'b0;
+        for (int a = 0; a < choice_total; a++)
+          covered |= choice_word(a, 2 * s) <= p && p <= choice_word(a, 2 * s + 1);
+        if (!covered) begin
+          report_error($sformatf("boundary %0d at pair %0d lies outside the generated outcomes", s, p));
+          break;
+        end
+      end
+    end
+
+    matched = -1;
+    for (int a = 0; a < choice_total && matched < 0; a++) begin
+      if (slot_allows(a) && choice_alive[a] && choice_status[a])
+        matched = a;
+    end
+    if (matched >= 0) begin
+      $display("%s: output and status match outcome %0d of %0d", test_name, matched, choice_total);
+    end else begin
+      report_error("no outcome that the observed boundaries allow matches the output and the status");
+      shown = 0;
+      for (int a = 0; a < choice_total && shown < 4; a++) begin
+        if (!slot_allows(a))
+          continue;
+        shown++;
+        $display("%s: outcome %0d: %s, %s", test_name, a, choice_alive[a] ? "output matches" :
+                 $sformatf("output differs from beat %0d", choice_diverged[a]),
+                 choice_status[a] ? "status matches" : "status differs");
+      end
+    end
+  endtask
+
+  // interface case events
+  task automatic set_stop(input int index);
+    limit_lower = int'(event_list[index][79:64]);
+    limit_upper = int'(event_list[index][63:48]);
+  endtask
+
+  task automatic wait_pair_count(input int index, input int pairs);
+    logic [31:0] value;
+    int waited;
+    waited = 0;
+    forever begin
+      apb_read(ADDR_PAIR_COUNT, value);
+      if (value == pairs)
+        break;
+      waited += 2;
+      if (value > pairs || waited > 4000) begin
+        report_error($sformatf("event %0d: PAIR_COUNT %0d, expected %0d", index, value, pairs));
+        break;
+      end
+    end
+  endtask
+
+  task automatic expect_pending(input bit expected, input string what);
+    logic [31:0] status;
+    apb_read(ADDR_STATUS, status);
+    if (status[STATUS_RECORD_PENDING] !== expected)
+      report_error($sformatf("%s: RECORD_PENDING reads %b, expected %b", what, status[STATUS_RECORD_PENDING],
+                             expected));
+  endtask
+
+  task automatic wait_pending_clear(input int index, input int limit_cycles);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    forever begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[STATUS_RECORD_PENDING])
+        break;
+      waited += 2;
+      if (waited > limit_cycles) begin
+        report_error($sformatf("event %0d: RECORD_PENDING still high after %0d pclk cycles", index, waited));
+        break;
+      end
+    end
+  endtask
+
+  task automatic record_bookkeeping();
+    base_lower = limit_lower;
+    base_upper = limit_upper;
+    burst_left = 0;
+    last_burst_band = 1'b1;
+  endtask
+
+  function automatic logic [31:0] record_control();
+    return (shadow_control & 32'h1) | 32'h2;
+  endfunction
+
+  task automatic pulse_presetn();
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (APB_RESET_CYCLES) @(negedge pclk);
+    presetn = 1'b1;
+    shadow_defaults();
+  endtask
+
+  // With the source idle and no full buffer, only the core taking a record start lowers
+  // s_axis_tready while the sink is always ready.
+  task automatic wait_tready(input int index, input logic level);
+    int waited;
+    waited = 0;
+    while (s_axis_tready !== level) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 5000) begin
+        report_error($sformatf("event %0d: s_axis_tready did not go to %b", index, level));
+        break;
+      end
+    end
+  endtask
+
+  function automatic bit config_shows(input logic [11:0] address, input logic [31:0] value,
+                                      input logic [31:0] active);
+    case (address)
+      ADDR_CONTROL: return active[28] == value[0];
+      ADDR_OFFSET_LOWER: return active[4:0] == value[4:0];
+      ADDR_OFFSET_UPPER: return active[12:8] == value[4:0];
+      ADDR_ACCUM_LENGTH: return active[24:16] == value[8:0];
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // A value shown in ACTIVE_CONFIG was applied before the pair count read after it, and a pair
+  // counted before the write used the old value. A threshold is not shown, so its window runs
+  // from 17 pairs before the count read before the write (a fit samples its thresholds up to
+  // pair e + 17) to a margin after the count read after it that covers the status age, one
+  // transfer and one slot.
+  task automatic confirm_slots(input int index);
+    logic [31:0] active;
+    logic [31:0] count;
+    logic [31:0] written;
+    bit open;
+    int waited;
+    apb_read(ADDR_PAIR_COUNT, written);
+    waited = 0;
+    forever begin
+      open = 1'b0;
+      apb_read(ADDR_ACTIVE_CONFIG, active);
+      apb_read(ADDR_PAIR_COUNT, count);
+      for (int s = 0; s < slot_count; s++) begin
+        if (slot_done[s])
+          continue;
+        if (slot_address[s] == ADDR_POWER_THRESHOLD || slot_address[s] == ADDR_CROSS_THRESHOLD) begin
+          slot_low[s] = slot_before[s] - TAP_LAG_PAIRS;
+          slot_high[s] = int'(written) + THRESHOLD_MARGIN_PAIRS;
+          slot_done[s] = 1'b1;
+        end else if (config_shows(slot_address[s], slot_value[s], active)) begin
+          slot_low[s] = slot_before[s];
+          slot_high[s] = int'(count);
+          slot_done[s] = 1'b1;
+        end else begin
+          open = 1'b1;
+        end
+      end
+      if (!open)
+        break;
+      waited += 6;
+      if (waited > 4000) begin
+        report_error($sformatf("event %0d: ACTIVE_CONFIG %08x never showed the value written", index,
+                               active));
+        break;
+      end
+    end
+  endtask
+
+  task automatic stream_write(input int index, input int kind);
+    logic [95:0] item;
+    logic [31:0] value;
+    int waited;
+    int slot;
+    item = event_list[index];
+    set_stop(index);
+    if (slot_count >= SLOT_LIMIT) begin
+      report_error($sformatf("event %0d: more than %0d observed boundaries", index, SLOT_LIMIT));
+      return;
+    end
+    slot = slot_count;
+    if (kind == KIND_STREAM_WRITE) begin
+      waited = 0;
+      forever begin
+        apb_read(ADDR_PAIR_COUNT, value);
+        if (value >= item[95:80])
+          break;
+        waited += 2;
+        if (waited > 8000) begin
+          report_error($sformatf("event %0d: PAIR_COUNT %0d never reached %0d", index, value, item[95:80]));
+          break;
+        end
+      end
+      slot_before[slot] = int'(value);
+    end else begin
+      slot_before[slot] = slot > 0 ? slot_before[slot - 1] : 0;
+    end
+    slot_address[slot] = item[43:32];
+    slot_value[slot] = item[31:0];
+    slot_done[slot] = 1'b0;
+    slot_count++;
+    apb_write(item[43:32], item[31:0], 1'b0);
+    shadow_write(item[43:32], item[31:0]);
+    $display("%s: %03x <= %0d written in mid-stream after PAIR_COUNT read %0d", test_name, item[43:32],
+             item[31:0], slot_before[slot]);
+    if (index + 1 >= event_total || int'(event_list[index + 1][47:44]) != KIND_STREAM_NEXT)
+      confirm_slots(index);
+  endtask
+
+  task automatic checkpoint(input int index);
+    logic [95:0] item;
+    item = event_list[index];
+    set_stop(index);
+    wait_source_idle(index);
+    wait_pair_count(index, int'(item[95:80]));
+    wait_pclk(int'(item[31:0]));
+    checkpoint_count++;
+    check_readings(checkpoint_count, $sformatf("checkpoint %0d at pair %0d", checkpoint_count, item[95:80]));
+  endtask
+
+  task automatic record_twice(input int index);
+    logic [31:0] value;
+    longint refused_before;
+    set_stop(index);
+    wait_source_idle(index);
+    refused_before = tready_low_cycles;
+    apb_write(ADDR_CONTROL, record_control(), 1'b0);
+    expect_pending(1'b1, "after the first RECORD_START");
+    apb_write(ADDR_CONTROL, record_control(), 1'b0);
+    expect_pending(1'b1, "after the second RECORD_START");
+    record_bookkeeping();
+    wait_pending_clear(index, 4000);
+    apb_read(ADDR_PAIR_COUNT, value);
+    if (value != event_list[index][95:80])
+      report_error($sformatf("event %0d: PAIR_COUNT %0d after the record start, expected %0d", index, value,
+                             event_list[index][95:80]));
+    if (tready_low_cycles == refused_before)
+      report_error($sformatf("event %0d: s_axis_tready stayed high through the record start", index));
+    wait_active_config($sformatf("event %0d", index), 4000);
+  endtask
+
+  task automatic record_write(input int index);
+    logic [95:0] item;
+    logic [31:0] value;
+    int slot;
+    item = event_list[index];
+    set_stop(index);
+    wait_source_idle(index);
+    apb_write(ADDR_CONTROL, record_control(), 1'b0);
+    apb_read(ADDR_PAIR_COUNT, value);
+    slot = slot_count;
+    slot_before[slot] = int'(value);
+    slot_address[slot] = item[43:32];
+    slot_value[slot] = item[31:0];
+    slot_done[slot] = 1'b0;
+    slot_count++;
+    apb_write(item[43:32], item[31:0], 1'b0);
+    shadow_write(item[43:32], item[31:0]);
+    expect_pending(1'b1, "after RECORD_START and the offset");
+    record_bookkeeping();
+    wait_pending_clear(index, 4000);
+    confirm_slots(index);
+  endtask
+
+  task automatic record_apb_reset_early(input int index);
+    longint refused_before;
+    set_stop(index);
+    wait_source_idle(index);
+    wait_pair_count(index, int'(event_list[index][95:80]));
+    refused_before = tready_low_cycles;
+    apb_write(ADDR_CONTROL, record_control(), 1'b0);
+    pulse_presetn();
+    expect_pending(1'b0, "first read after presetn");
+    wait_pclk(100);
+    expect_pending(1'b0, "1 us after presetn");
+    if (tready_low_cycles != refused_before)
+      report_error($sformatf("event %0d: s_axis_tready fell, so the core took the record start before presetn",
+                             index));
+    wait_active_config($sformatf("event %0d", index), 4000);
+  endtask
+
+  // presetn reaches the register file at the fourth or fifth pclk edge after the pin falls, and
+  // s_axis_tready is sampled there to show that the record start was still running
+  task automatic record_apb_reset_late(input int index);
+    logic [31:0] status;
+    logic running;
+    set_stop(index);
+    wait_source_idle(index);
+    wait_tready(index, 1'b1);
+    apb_write(ADDR_CONTROL, record_control(), 1'b0);
+    wait_tready(index, 1'b0);
+    @(negedge pclk);
+    presetn = 1'b0;
+    repeat (5) @(posedge pclk);
+    running = !s_axis_tready;
+    @(negedge pclk);
+    presetn = 1'b1;
+    shadow_defaults();
+    apb_read(ADDR_STATUS, status);
+    if (status[STATUS_RECORD_PENDING] !== 1'b0)
+      report_error("first read after presetn: RECORD_PENDING reads 1");
+    if (running !== 1'b1)
+      report_error($sformatf("event %0d: the record start had finished before presetn reached the register file",
+                             index));
+    record_bookkeeping();
+    wait_active_config($sformatf("event %0d", index), 4000);
+  endtask
+
+  task automatic record_core_reset(input int index);
+    set_stop(index);
+    wait_source_idle(index);
+    apb_write(ADDR_CONTROL, record_control(), 1'b0);
+    expect_pending(1'b1, "after RECORD_START");
+    sink_limit = record_a_outputs;
+    source_hold = 1'b1;
+    core_reset_request = 1'b1;
+    wait (core_reset_released);
+    wait_pending_clear(index, 4000);
+    source_hold = 1'b0;
+    wait_active_config($sformatf("event %0d", index), 4000);
+  endtask
+
+  task automatic rejected_write(input int index);
+    logic [95:0] item;
+    logic [31:0] active;
+    logic [31:0] held;
+    item = event_list[index];
+    set_stop(index);
+    wait_source_idle(index);
+    wait_pair_count(index, int'(item[95:80]));
+    held = item[43:32] == ADDR_OFFSET_LOWER ? shadow_offset_lower : shadow_offset_upper;
+    apb_write(item[43:32], item[31:0], 1'b1);
+    apb_expect(item[43:32], 32'hFFFF_FFFF, held, $sformatf("read-back after writing %08x", item[31:0]));
+    wait_pclk(100);
+    apb_read(ADDR_ACTIVE_CONFIG, active);
+    if ((active & 32'h11FF_1F1F) != shadow_active_config())
+      report_error($sformatf("ACTIVE_CONFIG %08x after writing %08x to %03x, expected %08x", active,
+                             item[31:0], item[43:32], shadow_active_config()));
+  endtask
+
+  task automatic play_interface_event(input int index);
+    int kind;
+    kind = int'(event_list[index][47:44]);
+    case (kind)
+      KIND_WRITE: play_event(index);
+      KIND_STREAM_WRITE, KIND_STREAM_NEXT: stream_write(index, kind);
+      KIND_CHECKPOINT: checkpoint(index);
+      KIND_RECORD_TWICE: record_twice(index);
+      KIND_RECORD_WRITE: record_write(index);
+      KIND_RECORD_APB_RESET_EARLY: record_apb_reset_early(index);
+      KIND_RECORD_APB_RESET_LATE: record_apb_reset_late(index);
+      KIND_RECORD_CORE_RESET: record_core_reset(index);
+      KIND_REJECTED_WRITE: rejected_write(index);
+      default: report_error($sformatf("event %0d: unknown kind %0d", index, kind));
+    endcase
+    if (kind != KIND_WRITE)
+      player_step++;
+  endtask
+
   initial begin : player
     logic [31:0] value;
     if (!$value$plusargs("test=%s", test_name))
@@ -1056,6 +1611,8 @@ module sorong_bst_tb;
     choose_run();
     if (error_count == 0)
       load_case();
+    if (error_count == 0 && interface_run)
+      load_choices();
     if (error_count != 0)
       finish_run();
     source_random = 32'h9E37_79B9 ^ seed;
@@ -1090,8 +1647,12 @@ module sorong_bst_tb;
     apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     wait_active_config("after reset", 4000);
 
-    for (int k = 0; k < event_total; k++)
-      play_event(k);
+    for (int k = 0; k < event_total; k++) begin
+      if (interface_run)
+        play_interface_event(k);
+      else
+        play_event(k);
+    end
     if (reset_mode == RESET_CORE) begin
       limit_lower = record_a_lower;
       limit_upper = record_a_upper;
@@ -1114,6 +1675,8 @@ module sorong_bst_tb;
     // drain, so extra beats show and the last fit settles
     wait_pclk(500);
     final_checks();
+    if (interface_run)
+      outcome_checks();
     finish_run();
   end
 

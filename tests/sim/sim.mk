@@ -29,3 +29,13 @@ RANDOM_START_SEEDS ?= 1,2,3,4,5,6,7,8
 bench-random-start:
 	$(SIM_PYTHON) tests/sim/random_start.py --rtl $(RTL_DIR) --build $(SIM_BUILD)/random_start \
 		--tests $(RANDOM_START_TESTS) --seeds $(RANDOM_START_SEEDS)
+
+# the interface document's cases of requests that meet, one bench run each on the RTL (C-9 on
+# several seeds); INTERFACE_CASES=C-1,C-8 runs some of them
+INTERFACE_CASES ?= all
+
+.PHONY: bench-interface
+
+bench-interface:
+	$(SIM_PYTHON) tests/sim/interface_cases.py --rtl $(RTL_DIR) --build $(SIM_BUILD)/interface \
+		--cases $(INTERFACE_CASES)

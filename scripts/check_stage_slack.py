@@ -165,7 +165,8 @@ def check():
     for inst in block.getInsts():
         if not FLOP.match(inst.getMaster().getName()):
             continue
-        path = register_path(inst.getName())
+        # a copy made by the cloning after global placement stands with its register
+        path = re.sub(r"_clone\d+", "", register_path(inst.getName()))
         unit, _, rest = path.partition(".")
         if unit not in units:
             continue

@@ -5,14 +5,10 @@ set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 
-# parasitics extracted from the routing, read for both corners as sign-off reads them
-define_process_corner -ext_model_index 0 X
-proc extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
-    foreach scene {slow fast} {
-        read_spef -corner $scene $::env(RESULTS_DIR)/$name.spef
-    }
+# parasitics extracted from the routing by flow/eco_extract.tcl, read for both corners as
+# sign-off reads them; flavour swaps keep every wire, so they stay valid
+foreach scene {slow fast} {
+    read_spef -corner $scene $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 proc worst {delay scene} {
@@ -93,7 +89,6 @@ proc swap {cell flavour} {
     return 1
 }
 
-extract 5_4_eco_before
 report_slack "before"
 
 # Setup: the cells of a missing path take the SLVT flavour. Hold: one cell of each missing

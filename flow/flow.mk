@@ -16,7 +16,7 @@ CTS_INPUTS = flow/config_late.mk flow/clock.tcl flow/clock_trunk.tcl flow/clock_
 	flow/clock_report.tcl
 GROUTE_INPUTS = flow/route_after.tcl
 ROUTE_INPUTS =
-ECO_INPUTS = flow/eco_route.tcl
+ECO_INPUTS = flow/eco_extract.tcl flow/eco_route.tcl
 FINISH_INPUTS =
 
 .PHONY: flow-synth flow-floorplan flow-global-place flow-place flow-cts flow-groute flow-route flow-eco flow-finish \
@@ -49,10 +49,12 @@ flow-route: flow-groute
 		"$(ORFS) do-5_2_route do-5_3_fillcell" $(ROUTE_INPUTS)
 
 # The last setup and hold misses on extracted parasitics are mended on the routed database
-# by flavour swaps, which keep every wire.
+# by flavour swaps, which keep every wire. The extraction runs in a session of its own,
+# because extract_parasitics drops the router's patch wires from the database it reads.
 flow-eco: flow-route
 	$(STAGE) eco route "rm -f $(FLOW_RESULTS)/5_route.* $(FLOW_RESULTS)/5_4_*" \
-		"$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco" $(ECO_INPUTS)
+		"$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract && \
+		 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco" $(ECO_INPUTS)
 
 # metal fill, final report and GDS
 flow-finish: flow-eco

@@ -131,7 +131,7 @@ so.
        adds the low 16 bits, stage 3 adds the high bits and clears the lowest
        bit on a tie. The correction's saturation shares its third stage.
      - ``scripts/check_stage_slack.py`` on the placed design.
-     - fail: 341.1 ps on the routed design of the make signoff run of d6b3374; 460.6 ps over the specification's ranks on a placed trial of 48d8b48 after the forward FFT input rank was removed; open (``check-stages`` in ``signoff/pending``)
+     - fail: 341.1 ps on the routed design of the make signoff run of d6b3374; 460.6 ps over the specification's ranks on a placed trial of 48d8b48 after the forward FFT input rank was removed, 430.6 ps on the clock-tree database of 6223eae; two further attempts on placed trials, 242.2 and 232.3 ps (``runs/007_release.rst``), are not in the design; open after three attempts (``check-stages`` in ``signoff/pending``)
    * - DR-11
      - serious
      - One counter copy per stage still drove 64 multiplexer inputs in the
@@ -144,7 +144,7 @@ so.
        first fix, made the equivalence checks fail on 4,340 registers.
      - ``scripts/check_control_fanout.py`` after placement, counting loads
        through buffers and inverters.
-     - pass on a placed trial of commit 74dacc4's flow: 638 copies of 300 registers, at most 24 leaf loads (the keep copies of d6b3374 reached 444 leaf loads through buffers)
+     - pass: at most 24 leaf loads on the final database of release 1.0 (743b100, 607 copies of 281 registers), where equiv also passes (the keep copies of d6b3374 reached 444 leaf loads through buffers)
    * - DR-12
      - minor
      - The early assembly read at 73 cycles after the first forward output
@@ -161,7 +161,7 @@ so.
        to M8 exists only where an M8 strap lies over an M6 strap.
      - Every M8 strap is placed over an M6 strap.
      - signoff grid and ir checks.
-     - signoff grid passes on the routed design of d6b3374; ir fails (9.9%), in the register-file gaps, not at the stacks; with M6 straps and stacks in the gaps (de0ac5c) an own estimate on a placed database gives 2.10%
+     - signoff grid passes on the routed design of d6b3374; ir fails (9.9%), in the register-file gaps, not at the stacks; with M6 straps and stacks in the gaps the release run of 743b100 gives 3.70%, now at the two 32x46 register files, with the standard cells under 8.2 mV
    * - R2-1
      - serious
      - With offset 0 the source ran ahead until a buffer held about 126

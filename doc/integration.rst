@@ -6,14 +6,14 @@ The chip places four instances of ``sorong_bst``, one per channel. Each is a
 hard block, built flat on ASAP7, with its own clocks, resets, register port
 and scan chains. Its stream ports are on the west and east edges, its register
 and scan ports on the south edge, and its power grid on M8 and M9. The block
-is not signed off yet, and the items that are still open are listed at the end
-of this document.
+is not signed off, and the items that are still open are listed at the end of
+this document.
 
-Every figure below names the run that made it. Figures marked run 005 come
-from the first full pass, the ``make signoff`` run of commit d6b3374 in the
-runs table. Figures marked placed come from the placed database of commit
-49c523c (the flow's ``flow-place`` stage). Rows marked release are filled in by
-the release run and hold no figure until then.
+Every figure below names the run that made it. Figures marked release come
+from the ``make signoff`` run of release 1.0 (commit 743b100,
+``runs/007_release.rst``). Figures marked run 005 come from the first full
+pass, the ``make signoff`` run of commit d6b3374. Figures marked placed come
+from the placed database of commit 49c523c (the flow's ``flow-place`` stage).
 
 
 Outline and pins
@@ -98,8 +98,9 @@ Clock entry and the block's clock tree
 where the chip's clock spine ends. The block's tree starts at the pin. Since
 commit 150076d, which came after run 005, a BUFx16f buffer (``clkbuf_entry``)
 stands 1 um north of the pin. Since commit 8a3a468 it drives a scripted trunk
-to a buffer at the register centroid, 4 branches and 28 taps, below which the
-tree builder grows the region trees under the cloned clock gates. The register
+to a buffer at the register centroid, 4 branches and 30 taps in the release,
+below which the tree builder grows the region trees under the 188 region
+copies of the clock gates. The register
 files are clocked from buffers of their own next to their pins.
 
 The spine must end at this pin, and the chip must not drive ``clk_core`` at any
@@ -122,28 +123,27 @@ port registers within 5% of the period (44.5 ps) of it.
      - Run
    * - Insertion delay, latest register, extracted parasitics
      - 350 ps
-     - 405.1 ps, open
-     - run 005
+     - 290.8 ps (405.1 ps in run 005)
+     - release
+   * - Mean register arrival, extracted parasitics
+     -
+     - 255.2 ps (205.3 ps at TT, 179.2 ps at FF)
+     - release
    * - Skew, latest minus earliest register
      - 80 ps
-     - 61.3 ps
-     - run 005
+     - 33.2 ps (61.3 ps in run 005)
+     - release
    * - Port registers from the mean arrival
      - 44.5 ps
-     - 21.9 ps (17.3 ps at TT)
-     - run 005
-   * - Insertion delay and skew with the entry buffer, tree only, placement
-       parasitics
-     - 350 ps, 80 ps
-     - 397.1 ps, 46.7 ps
-     - tree experiment on the placement of run 005
-   * - Insertion delay, skew, port registers from the mean
-     - as above
+     - 9.5 ps
      - release
-     - release run
+   * - Clock slew
+     -
+     - 28.6 ps
+     - release
 
 ``pclk`` enters at x = 52.428 um on the south edge, at the west end of the APB
-group. Its tree serves the 536 registers of the pclk domain (run 005) near
+group. Its tree serves the 549 registers of the pclk domain (release) near
 that group, and the specification sets no target for it. pclk is asynchronous
 to clk_core. When the chip derives pclk by division, the divided clock itself
 must reach this pin, because the APB budgets are taken against it.
@@ -324,8 +324,8 @@ every register. The register files are not on the chains.
      - 1,688 (chains 0, 1, 2, 4 and 5) or 1,689 (chains 3 and 6), and 536
      - placed, traced from ``scan_in`` to ``scan_out``
    * - 0 to 6 (clk_core), 7 (pclk)
-     - release
-     - release run
+     - 1,709 each, and 549
+     - release, final netlist, traced and shifted by the scan shift simulation
 
 
 Register files
@@ -362,25 +362,23 @@ Power and supply
    * - Power at TT in func, activity of the bench's sustained workload run,
        extracted parasitics, register files at 3 mW each
      -
-     - 103.9 mW
-     - run 005
+     - 105.9 mW (103.9 mW in run 005)
+     - release
    * - Static IR drop on VDD
      - 3%
-     - 9.9%, open
-     - run 005
+     - 3.69% (25.8 mV), open
+     - release
    * - Static IR drop on VSS
      - 3%
-     - 8.9%, open
-     - run 005
-   * - Power, IR drop on VDD and VSS
-     - as above
+     - 3.70% (25.9 mV), open
      - release
-     - release run
 
-In run 005 the drop is concentrated in the 7 um gap between the register-file
-pairs B and C (47 to 69 mV) and in the gap between pairs C and D (about
-30 mV). The rest of the die stays under 35 mV. The gaps hold one M5 strap and
-no M6 strap, so the fix is for the core's M6 and M8 straps to cross them.
+In the release the standard cells stay under 8.2 mV on either rail. The drop
+is highest at the two 32x46 register files (25.9 mV and 22.2 mV), each of
+which takes its 3 mW through its own supply pins, and the other register files
+read 11 to 17 mV (``doc/images/ir_drop.png``, written by ``make ir-picture``).
+The core's M5 and M6 straps now cross the gaps between the register-file
+pairs, which held the worst point in run 005 (47 to 69 mV).
 
 VDD and VSS are pins along every M9 strap. The abstract LEF gives no M8 pin
 and blocks M1 to M8 over the whole outline, because the block's M8 straps
@@ -408,10 +406,13 @@ Hand-off views
 ``hierarchy -check``, the LEF and each Liberty in OpenROAD under a small
 wrapper that instantiates the block, and the SPEF and SDC in OpenSTA on the
 netlist. It also compares each Liberty's port setup, hold and clock-to-output
-figures with the block's own timing at the same corner. On a routed trial of
-an older netlist (commit 49c523c) every read-back passed, and the Liberty was
-30 to 60 ps optimistic at SS, because it leaves out the clock uncertainty, the
-5% derates and the port drivers. It holds only the latest clock-to-output, so
+figures with the block's own timing at the same corner. In the release every
+read-back passed (``views-check: PASS, 0 problems``), and at SS the Liberty's
+setup and hold figures were 26 to 56 ps and its output arrivals 50 to 63 ps
+optimistic against the block's own timing, because it leaves out the clock
+uncertainty, the 5% derates and the port drivers. The reset inputs, which the
+SDC times with set_max_delay, read 112 and 248 ps optimistic, because the
+model ignores the clock latency on those arcs. It holds only the latest clock-to-output, so
 its output hold arrivals are 8 to 11 ps late, and the chip must time the block
 with propagated clocks.
 
@@ -459,29 +460,26 @@ with propagated clocks.
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
    * - Latency constant
      - LATENCY register
-     - 386 cycles since the forward FFT input rank was removed, read back in
-       every bench run of commit 98dbb11 (387 in run 005)
+     - 386 cycles, read back in every bench run on the RTL and in all 48
+       gate-level runs of the final netlist of the release, after each reset
+       (387 in run 005)
      -
 
 
 Open items
 ==========
 
-The block is not signed off. Run 005 ended with SIGNOFF FAIL, and these items
-are still open for the chip:
+Release 1.0 is not signed off. Its ``make signoff`` run ended with SIGNOFF FAIL,
+and these items are open for the chip:
 
-* the clk_core insertion delay (405.1 ps against 350 ps in run 005), which the
-  scripted trunk brought to 316.5 ps with placement parasitics on a trial and
-  which no routed run has measured yet,
-* the static IR drop (9.9% on VDD and 8.9% on VSS against 3%) in the gaps of
-  the register-file row,
-* setup at SS (-1.8 ps on one endpoint) and hold at FF (-3.5 ps on 39
-  endpoints), against which the flow's margins have since been raised,
-* equivalence of the final netlist with the synthesized netlist and the RTL,
-  which the load sharing among register copies after placement defeats,
-* gate-level runs from random and all-ones start states,
-* the worst-slack spread over the pipeline stages (341.1 ps against 120 ps),
+* the static IR drop of 3.70% (VSS) and 3.69% (VDD) against 3%, at the two
+  32x46 register files,
+* one M3 corner-spacing marker between two signal nets at 10.215, 67.563 um,
+  which the router's own check did not report,
+* the equivalence of the final netlist with the RTL, which the check cannot
+  pair for 1,826 registers because of how synthesis names and widens some
+  flip-flop arrays (equivalence with the synthesized netlist is proved),
+* the worst-slack spread over the pipeline stages (437.3 ps against 120 ps),
+  which costs no slack at 889 ps but leaves the ranks unbalanced,
 * the register files' typical-only timing and empty layout, which the chip
-  inherits,
-* the views themselves, which exist only from run 005 until the release run
-  writes them again.
+  inherits.

@@ -159,3 +159,53 @@ stage did not produce the figure.
      - \-
      - \-
      - 006_closure_trials.rst (316.5 ps insertion, 30.4 ps skew)
+   * - make signoff, run A
+     - 6223eae
+     - sign-off, stopped before rtl and the own checks, no verdict
+     - passes in both modes at every corner, extracted (the ECO stage's own view: -35.9 on scan enables)
+     - \-
+     - passes in both modes at every corner
+     - 0
+     - 0 router violations; patch wires lost in the ECO stage
+     - 11,645 after synthesis (73,653 cells)
+     - 007_release.rst
+   * - make signoff, run B
+     - 56cd2ff
+     - sign-off, SIGNOFF FAIL
+     - +15.8 extracted, SS, func
+     - \-
+     - +6.5 extracted, FF
+     - 0
+     - 0 router violations; patch wires lost in the ECO stage
+     - 11,615.6 after synthesis (73,741 cells)
+     - 007_release.rst
+   * - make signoff, release 1.0
+     - 743b100
+     - sign-off, SIGNOFF FAIL
+     - +15.8 extracted, SS, func
+     - 0
+     - +6.5 extracted, FF
+     - 0
+     - 1 router-rule marker (M3 corner spacing); DRC and LVS pass
+     - 12,248 placed (84,438 cells)
+     - 007_release.rst
+   * - trial, stage balance attempt 2
+     - patch on 3852934
+     - detailed placement
+     - -123.2
+     - -19,834
+     - \-
+     - \-
+     - \-
+     - 11,611.9 after synthesis (73,479 cells)
+     - 007_release.rst (242.2 ps spread)
+   * - trial, stage balance attempt 3
+     - patch on 3852934
+     - detailed placement
+     - -86.0
+     - -2,104
+     - \-
+     - \-
+     - \-
+     - 11,642.7 after synthesis (73,291 cells)
+     - 007_release.rst (232.3 ps spread)

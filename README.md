@@ -125,9 +125,9 @@ lock,design,bench,coverage,mutants`, the twelve bench runs from random start sta
 interface-case runs (`make bench-interface`), the flow
 through global placement with its constraint, macro and supply checks, the floorplan and scan
 check with its self-test, and `signoff run --early` on the globally placed database. `.ci/run`
-installs make, Python 3 and NumPy when they are missing. CI passed commit 6223eae in 40
-minutes (2,376 s) on a clean checkout with an empty `HOME`, against the 20-minute aim; the flow
-through global placement is most of it.
+installs make, Python 3 and NumPy when they are missing. A clean clone of commit cfa1a39 with
+an empty `HOME` passed `.ci/run` in 42 minutes, against the 20-minute aim; the flow through
+global placement is most of it.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:
 GDS, abstract LEF, final netlist, SPEF, SDC, and a Liberty model for each of SS, TT and FF,

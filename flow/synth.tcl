@@ -7,9 +7,21 @@ hierarchy -check -top $::env(DESIGN_NAME)
 yosys proc
 setattr -set keep 1 a:keep w:* %i {%ci1:+[Q]} t:\$*dff* %i
 
+# Register names. Every flip-flop keeps the name that a plain reading of the RTL gives its
+# register, so that the netlist can be compared with the RTL register by register: the
+# design is flattened and its wires take their names before any optimisation, and each array
+# that the RTL indexes by a variable becomes one flip-flop word per entry before the memory
+# passes can widen it (several entries in one word) or fold its output register into a read
+# port (a flip-flop with no register name). State machines keep the RTL's encoding.
+flatten -noscopeinfo
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 # coarse and fine synthesis, flat
 set synth_full_args [concat [env_var_or_empty SYNTH_ARGS] \
-  "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v"]
+  "-extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v" -nofsm]
 synth -flatten -top $::env(DESIGN_NAME) -run :fine {*}$synth_full_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_full_args
 chformal -remove

@@ -56,6 +56,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place_finish.tcl
 export SKIP_REPORT_METRICS   = 1
 
+# Repair judges slew on estimated parasitics. A 10% margin, because the scan-enable nets of
+# one run came out up to 15 ps over the 320 ps limit once extracted.
+export SLEW_MARGIN = 10
+
 # routing layers: signals up to M7, M8 and M9 carry power
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

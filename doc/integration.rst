@@ -11,7 +11,9 @@ this document.
 
 Every figure below names the run that made it. Figures marked release come
 from the ``make signoff`` run of release 1.0 (commit 743b100,
-``runs/007_release.rst``). Figures marked run 005 come from the first full
+``runs/007_release.rst``). Figures marked closure come from the ``make signoff``
+run of commit 9e3d06f (``runs/008_closure_run.rst``), whose synthesis and
+power grid differ from the release's. Figures marked run 005 come from the first full
 pass, the ``make signoff`` run of commit d6b3374. Figures marked placed come
 from the placed database of commit 49c523c (the flow's ``flow-place`` stage).
 
@@ -372,13 +374,20 @@ Power and supply
      - 3%
      - 3.70% (25.9 mV), open
      - release
+   * - Static IR drop on VDD and VSS
+     - 3%
+     - 2.20% (15.4 mV) and 2.17% (15.2 mV)
+     - closure
 
 In the release the standard cells stay under 8.2 mV on either rail. The drop
 is highest at the two 32x46 register files (25.9 mV and 22.2 mV), each of
 which takes its 3 mW through its own supply pins, and the other register files
-read 11 to 17 mV (``doc/images/ir_drop.png``, written by ``make ir-picture``).
+read 11 to 17 mV (``doc/images/ir_drop_release.png``, written by ``make ir-picture`` from the
+release run; ``doc/images/ir_drop.png`` is the closure run's).
 The core's M5 and M6 straps now cross the gaps between the register-file
-pairs, which held the worst point in run 005 (47 to 69 mV).
+pairs, which held the worst point in run 005 (47 to 69 mV). In the closure
+run each M6 strap over a register file has an M6 to M8 stack every 1.08 um
+instead of one, and the worst register file reads 15.4 mV.
 
 VDD and VSS are pins along every M9 strap. The abstract LEF gives no M8 pin
 and blocks M1 to M8 over the whole outline, because the block's M8 straps
@@ -469,17 +478,19 @@ with propagated clocks.
 Open items
 ==========
 
-Release 1.0 is not signed off. Its ``make signoff`` run ended with SIGNOFF FAIL,
-and these items are open for the chip:
+Release 1.0 is not signed off. Its ``make signoff`` run ended with SIGNOFF FAIL
+on three items: the static IR drop of 3.70% (VSS) and 3.69% (VDD) at the two
+32x46 register files, one M3 corner-spacing marker that the router's own check
+did not report, and the equivalence of the final netlist with the RTL. The
+closure run of commit 9e3d06f ended with SIGNOFF OPEN: its drop is 2.20% and
+its routing has no marker, and these items are still open for the chip:
 
-* the static IR drop of 3.70% (VSS) and 3.69% (VDD) against 3%, at the two
-  32x46 register files,
-* one M3 corner-spacing marker between two signal nets at 10.215, 67.563 um,
-  which the router's own check did not report,
-* the equivalence of the final netlist with the RTL, which the check cannot
-  pair for 1,826 registers because of how synthesis names and widens some
-  flip-flop arrays (equivalence with the synthesized netlist is proved),
-* the worst-slack spread over the pipeline stages (437.3 ps against 120 ps),
-  which costs no slack at 889 ps but leaves the ranks unbalanced,
+* the equivalence of the final netlist with the RTL (10,848 of 12,549
+  registers differ in the closure run), because the RTL holds registers that
+  synthesis merges or finds constant (equivalence with the synthesized netlist
+  is proved),
+* the worst-slack spread over the pipeline stages (459.8 ps in the closure run
+  against 120 ps), which costs no slack at 889 ps but leaves the ranks
+  unbalanced,
 * the register files' typical-only timing and empty layout, which the chip
   inherits.

@@ -122,7 +122,7 @@ run 005), worst at the pins of the forward FFT's first register file
 (``u_fft_delay32`` at 41.8 x 116.3 um, in the northwest corner). The gaps between the
 register-file pairs no longer hold the worst point.
 
-.. image:: ../doc/images/ir_drop.png
+.. image:: ../doc/images/ir_drop_release.png
 
 The picture is the release run's drop map (``make ir-picture``, from the sign-off check's
 voltage files). The standard cells stay under 8.2 mV on either rail; the two 32x46 register

@@ -209,3 +209,33 @@ stage did not produce the figure.
      - \-
      - 11,642.7 after synthesis (73,291 cells)
      - 007_release.rst (232.3 ps spread)
+   * - trial, RTL comparison attempt 1 (names kept)
+     - 7ad34f7
+     - floorplan, ``--only rtl``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 11,734.3 after synthesis (74,062 cells)
+     - 008_closure_run.rst (2,496 of 12,414 registers differ)
+   * - trial, RTL comparison attempt 2 (every flip-flop kept)
+     - patch on 7ad34f7
+     - floorplan, ``--only rtl``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,023.6 after synthesis (75,843 cells)
+     - 008_closure_run.rst (32 of 12,561 registers differ)
+   * - make signoff, closure run
+     - 9e3d06f
+     - sign-off, SIGNOFF OPEN
+     - +12.5 extracted, SS, func
+     - 0
+     - +10.2 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,530 placed (86,543 cells)
+     - 008_closure_run.rst

@@ -10,45 +10,48 @@ one 64-sample output block per 128 cycles.
 
 ![Routed design](doc/images/layout.png)
 
-The picture is the routed release database (`make picture`): the eight register files in four
-facing pairs along the north edge, s_axis pins on the west edge, m_axis on the east edge, APB
-and scan on the south edge.
+The picture is the routed database of the closure run of commit 9e3d06f (`make picture`):
+the eight register files in four facing pairs along the north edge, s_axis pins on the west
+edge, m_axis on the east edge, APB and scan on the south edge.
 
-## Release 1.0
+## Status
 
-Release 1.0 is commit 743b100. Its figures come from `make signoff` of that commit in a clean
-clone with an empty `HOME` (`runs/007_release.rst`). The clone was given the flow folder of the
-same run of commit 56cd2ff, whose synthesis-to-routing inputs are identical by content, so
-those stages were not run again; the ECO stage, fill, GDS, views, `signoff run` and the own
-checks ran on the release commit.
-
-The verdict is **SIGNOFF FAIL**, so the design is **not signed off**. Of the command's checks
-25 passed, routing failed on one marker, and rtl and ir stayed open on their pending rows. Of
-the own checks, the stage spread failed and every other passed. Every open item is in
-`signoff/pending` with its figure, and in the list below. `signoff run signoff/sorong_bst.toml
---release` on the same database also gave SIGNOFF FAIL: 26 checks passed, and rtl, routing and
-ir failed, since nothing may be open at a release.
+The figures below come from `make signoff` of commit 9e3d06f in a clean clone with an empty
+`HOME` (`runs/008_closure_run.rst`), unless a row names another run. The verdict is **SIGNOFF
+OPEN**, so the design is **not signed off**: 27 of the command's checks passed and the RTL
+comparison stayed open on its pending row. Of the own checks, the stage spread failed and every
+other passed. Every open item is in `signoff/pending` with its figure, and in the list below.
 
 Open items:
 
-- Static IR drop: 3.70% on VSS and 3.69% on VDD against 3%, at the two 32x46 register files
-  (`u_fft_delay32` 25.9 mV, `u_ifft_delay32` 22.2 mV), each taking its locked 3 mW through its
-  own supply pins. The standard cells stay under 8.2 mV (1.2%). Picture: `doc/images/ir_drop.png`
-  (`make ir-picture`).
-- Equivalence with the RTL: 8,155 of 11,882 registers and 12 of 69 outputs differ, because
-  synthesis widens some flip-flop arrays into one word and leaves 27 flip-flops without a
-  register name, so the check cannot pair 1,826 RTL registers with the netlist's.
-- Routing: one M3 corner-spacing marker between `net11666` and `net19709` at 10.215, 67.563 um,
-  which the detailed router's own check did not report.
-- Pipeline balance (DR-10): 437.3 ps spread over the specification's ranks against 120 ps, after
-  three attempts (460.6 ps in the design's placed trial, 242.2 and 232.3 ps on the trials of
-  `runs/patches`, which are not in the design). The x1 Booth-digit flip-flops of every
+- Equivalence with the RTL: 10,848 of 12,549 registers and 12 of 69 outputs differ on the final
+  netlist. Synthesis now keeps the RTL's register names (a floorplan trial of the same netlist
+  left 2,496 differing), and what stays unpaired are registers that synthesis merges or finds
+  constant, which the RTL holds: the seven equal low bits of each output lane in the output
+  FIFO, sign extensions, and Booth digits that are zero in every table entry. Keeping every
+  flip-flop left 32 differing on a trial, at 2.5% more area, and is not in the design. On the
+  final netlist the check also leaves registers such as `pair_count` unpaired, which it names
+  by the top-level wire they drive; the floorplan trial paired them, for a reason not found.
+- Pipeline balance (DR-10): 459.8 ps spread over the specification's ranks against 120 ps,
+  after three attempts (`runs/007_release.rst`). The x1 Booth-digit flip-flops of every
   multiplier's first stage and about 120 ps of placement noise limit it.
 
-Closed since the first full pass (run 005 of d6b3374), with the release run's figures: setup and
-hold in both modes at every corner, the clock insertion delay (290.8 ps against 350 ps), equivalence
-with the synthesized netlist, gate-level runs from random and all-ones starts, control fan-out,
-register files in scan shift, and the four-state run of the netlist.
+Closed since the release: the static IR drop (2.20% on VDD and 2.17% on VSS, from 3.69% and
+3.70%, with denser M6 to M8 stacks over the register files) and the router rules (no marker in
+this run's routing). Closed since the first full pass (run 005 of d6b3374): setup and hold in
+both modes at every corner, the clock insertion delay, equivalence with the synthesized
+netlist, gate-level runs from random and all-ones starts, control fan-out, register files in
+scan shift, and the four-state run of the netlist.
+
+## Release 1.0
+
+Release 1.0 is commit 743b100, with `make signoff` of that commit as its record
+(`runs/007_release.rst`). Its verdict was SIGNOFF FAIL: 25 checks passed, routing failed on
+one M3 corner-spacing marker, and rtl and ir stayed open (3.70% static drop at the two 32x46
+register files). `signoff run signoff/sorong_bst.toml --release` on the same database gave
+SIGNOFF FAIL with rtl, routing and ir failed. Its hand-off views are those of `make views` at
+that commit. Later commits change synthesis and the grid, so a view built from them differs
+from the release's.
 
 **RTL after the freeze.** The RTL was frozen at commit 7f90ebb. Later changes, each with its
 reason in the commit and in `runs/006_closure_trials.rst`: one register per control signal,
@@ -57,40 +60,41 @@ domain enters and leaves reset at the fifth `clk_core` edge), an assertion armed
 (b7e4cbc), and the forward FFT input rank removed with the BF2II operand swap moved (48d8b48).
 **Latency.** The latency constant is 386 cycles: `FIGURE latency_cycles` and the LATENCY
 register read the same value in every bench run on the RTL and in the gate-level runs of the
-final netlist, before and after each reset (`runs/007_release.rst`). **Outline.** The die of
-200.448 x 126.630 um (25,383 um2) is a locked goal and the core of 198.288 x 123.930 um
-(24,574 um2) a goal in `signoff/sorong_bst.toml`.
+final netlist, before and after each reset (`runs/007_release.rst`, and again in
+`runs/008_closure_run.rst`). **Outline.** The die of 200.448 x 126.630 um (25,383 um2) is a
+locked goal and the core of 198.288 x 123.930 um (24,574 um2) a goal in
+`signoff/sorong_bst.toml`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cycles per block (`FIGURE cycles_per_block`) | at most 128 | 128 | `make signoff`, 743b100 |
-| Latency (`FIGURE latency_cycles`, LATENCY register) | at most 448 | 386, the same in every run and after each reset, RTL and final netlist | `make signoff`, 743b100 (bench and gatesim) |
-| Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, 743b100 |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, 743b100 |
+| Cycles per block (`FIGURE cycles_per_block`) | at most 128 | 128 | `make signoff`, 9e3d06f |
+| Latency (`FIGURE latency_cycles`, LATENCY register) | at most 448 | 386, the same in every run and after each reset, RTL and final netlist (96 gate-level runs print LATENCY 386) | `make signoff`, 9e3d06f (bench and gatesim) |
+| Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, 9e3d06f |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, 9e3d06f |
 | Interface cases C-1 to C-11 and C-13 | all pass | 12 of 12 | `make bench-interface`, 3852934 |
 | Bench from random start states | all pass | 108 of 108 | `make bench-random-start`, b1b8750 |
-| Coverage, lines and branches | 90% | 99.2% and 99.0% | `make signoff`, 743b100 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make signoff`, 743b100 |
-| Cells after synthesis | nearest 50,000 by N | 73,733 (84,438 placed) | `make signoff`, 743b100 |
-| Setup, func, SS / TT / FF | no violation | +15.8 / +186.9 / +261.2 ps | `make signoff`, 743b100 |
-| Hold, func, SS / TT / FF | no violation | +34.7 / +18.8 / +6.5 ps | `make signoff`, 743b100 |
-| Setup, shift, SS / TT / FF | no violation | +690.9 / +758.9 / +794.2 ps | `make signoff`, 743b100 |
-| Hold, shift, SS / TT / FF | no violation | +34.7 / +18.8 / +6.5 ps | `make signoff`, 743b100 |
-| clk_core insertion delay at SS | at most 350 ps | 290.8 ps | `make signoff`, 743b100, own check |
-| clk_core skew at SS | at most 80 ps | 33.2 ps (29.6 ps by the command) | `make signoff`, 743b100, own check |
-| Port registers from the mean clk_core arrival | within 44.5 ps | 9.5 ps | `make signoff`, 743b100 |
-| Static IR drop | 3% per rail | 3.69% VDD, 3.70% VSS, open | `make signoff`, 743b100 |
-| Power at TT, workload run | none | 105.9 mW | `make signoff`, 743b100 |
-| DRC, LVS | no class beyond a stock block's | pass | `make signoff`, 743b100 |
-| Router rules | no violation | 1 M3 corner-spacing marker, open | `make signoff`, 743b100 |
-| Equivalence with synthesis | proved | proved | `make signoff`, 743b100 |
-| Equivalence with the RTL | proved | 8,155 of 11,882 registers differ, open | `make signoff`, 743b100 |
-| Utilization at floorplan | 53% | 51.6% (52.3% placed) | `make signoff`, 743b100, own check |
-| SLVT share | at most 32% | 8.2% | `make signoff`, 743b100, own check |
-| Stage slack spread (DR-10) | within 120 ps | 437.3 ps over ranks, open | `make signoff`, 743b100, own check |
-| Control fan-out after placement (DR-11) | at most 24 loads | 24 leaf loads | `make signoff`, 743b100, own check |
-| Scan shift through every chain | all eight chains | pass: 24 of 24 items, seven clk_core chains of 1,709 flip-flops and one pclk chain of 549 shift, and no register file is enabled in 1,805 shift cycles | `make signoff`, 743b100, final netlist |
-| Four-state run after reset | no control output or data beat unknown | pass: 20 of 20 items on the RTL and the netlist, m_axis_tdata known on all 64 beats | `make signoff`, 743b100, final netlist |
+| Coverage, lines and branches | 90% | 99.2% and 99.0% | `make signoff`, 9e3d06f |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make signoff`, 9e3d06f |
+| Cells after synthesis | nearest 50,000 by N | 74,054 (86,543 placed) | `make signoff`, 9e3d06f |
+| Setup, func, SS / TT / FF | no violation | +12.5 / +176.2 / +249.6 ps | `make signoff`, 9e3d06f |
+| Hold, func, SS / TT / FF | no violation | +25.6 / +17.2 / +10.2 ps | `make signoff`, 9e3d06f |
+| Setup, shift, SS / TT / FF | no violation | +679.4 / +749.5 / +786.5 ps | `make signoff`, 9e3d06f |
+| Hold, shift, SS / TT / FF | no violation | +25.6 / +17.2 / +10.2 ps | `make signoff`, 9e3d06f |
+| clk_core insertion delay at SS | at most 350 ps | 292.3 ps | `make signoff`, 9e3d06f, own check |
+| clk_core skew at SS | at most 80 ps | 34.8 ps (31.0 ps by the command) | `make signoff`, 9e3d06f, own check |
+| Port registers from the mean clk_core arrival | within 44.5 ps | 13.1 ps | `make signoff`, 9e3d06f |
+| Static IR drop | 3% per rail | 2.20% VDD, 2.17% VSS | `make signoff`, 9e3d06f |
+| Power at TT, workload run | none | 106.8 mW | `make signoff`, 9e3d06f |
+| DRC, LVS | no class beyond a stock block's | pass | `make signoff`, 9e3d06f |
+| Router rules | no violation | no marker | `make signoff`, 9e3d06f |
+| Equivalence with synthesis | proved | proved | `make signoff`, 9e3d06f |
+| Equivalence with the RTL | proved | 10,848 of 12,549 registers differ, open | `make signoff`, 9e3d06f |
+| Utilization at floorplan | 53% | 52.1% (53.3% placed) | `make signoff`, 9e3d06f, own check |
+| SLVT share | at most 32% | 8.1% | `make signoff`, 9e3d06f, own check |
+| Stage slack spread (DR-10) | within 120 ps | 459.8 ps over ranks, open | `make signoff`, 9e3d06f, own check |
+| Control fan-out after placement (DR-11) | at most 24 loads | 24 leaf loads | `make signoff`, 9e3d06f, own check |
+| Scan shift through every chain | all eight chains | pass: 24 of 24 items, seven clk_core chains of 1,707 or 1,708 flip-flops and one pclk chain of 547 shift, and no register file is enabled in 1,804 shift cycles | `make signoff`, 9e3d06f, final netlist |
+| Four-state run after reset | no control output or data beat unknown | pass: 20 of 20 items on the RTL and the netlist, m_axis_tdata known on all 64 beats | `make signoff`, 9e3d06f, final netlist |
 
 The runs behind every figure are in `runs/`, with the table in `runs/runs.rst`.
 
@@ -125,9 +129,10 @@ lock,design,bench,coverage,mutants`, the twelve bench runs from random start sta
 interface-case runs (`make bench-interface`), the flow
 through global placement with its constraint, macro and supply checks, the floorplan and scan
 check with its self-test, and `signoff run --early` on the globally placed database. `.ci/run`
-installs make, Python 3 and NumPy when they are missing. A clean clone of commit cfa1a39 with
-an empty `HOME` passed `.ci/run` in 42 minutes, against the 20-minute aim; the flow through
-global placement is most of it.
+installs make, Python 3 and NumPy when they are missing. A clean clone of commit 9e3d06f with
+an empty `HOME` passed `.ci/run` in 52 minutes beside a sign-off run, against the 20-minute
+aim (42 minutes for commit cfa1a39); the flow through global placement is most of it, and
+synthesis now takes 11 minutes of it.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:
 GDS, abstract LEF, final netlist, SPEF, SDC, and a Liberty model for each of SS, TT and FF,
@@ -139,4 +144,6 @@ inputs changes; `flow-eco` swaps cell flavours on the routed database for the la
 hold misses, on parasitics extracted in a session of its own), `make flow-timing` (worst placed
 paths at SS), `make own-checks`, `make picture` and `make ir-picture` (the drop map of the last
 sign-off run). A full `make signoff` took 2 hours 57 minutes on 15 cores at 8 threads in run 005,
-and 3 hours 54 minutes in run B of `runs/007_release.rst` with another flow beside it.
+3 hours 54 minutes in run B of `runs/007_release.rst` with another flow beside it, and 4 hours
+27 minutes in `runs/008_closure_run.rst` (160 minutes to detailed routing, then 107), with
+trials and CI beside it.

@@ -253,20 +253,35 @@ The picture is this run's drop map (``make ir-picture``).
 Router markers
 --------------
 
-A repair step for markers that the detailed router's own count misses was tried on the
-release database and is not in the flow. The router's rule check over the whole die, at 4
-threads, listed 262 markers on 132 nets in 411 s (37 corner-spacing, 160 end-of-line keep-out,
-41 metal-spacing, 19 end-of-line spacing, 5 minimum-width), among them the corner-spacing
-marker that the sign-off check had reported; the sign-off check, which judges the die in
-strips, had kept only that one. Rerouting the 132 nets from their global-route guides took
-3,728 s and left 135 markers on 45 nets::
+A repair step for markers that the detailed router's own count misses was tried on copies of
+the release database; it is ``runs/patches/route_repair.tcl`` and is not in the flow. The
+router's rule check over the whole die, at 4 threads, listed 262 markers on 132 nets in about
+7 minutes (37 corner-spacing, 160 end-of-line keep-out, 41 metal-spacing, 19 end-of-line
+spacing, 5 minimum-width), among them the corner-spacing marker of the release's routing
+check. The router's own databases before fill and before the ECO stage gave the same 262.
+Rerouting all 132 nets from their global-route guides took 3,728 s and left 135 markers, 117
+of them the same as before, although the router ended with no violation::
 
     route check 1: 262 markers on 132 nets, 0 naming no signal net, 411 s
     route repair 1: 132 nets routed again, 3728 s
     route check 2: 135 markers on 45 nets, 0 naming no signal net, 312 s
 
-A whole-die check therefore reports far more than the sign-off check and the reroute does not
-converge, so this run's routing went to sign-off unchanged and passed.
+The whole-die check works in tiles, each of which sees 2,000 database units of wiring around
+it, and 261 of the 262 markers lay within 60 nm of the edge of such a view. One of them
+(net8706) was checked by hand: the M3 wire that closes its gap is in the database, and the
+marker shows only when the box takes in the tile to its left. The script therefore checks each
+marker again in a box of at most 1,000 units and reroutes only the nets of the markers found
+there::
+
+    route check 1: 262 markers over the die, 1 found again in 89 local boxes, naming 2 nets, 842 s
+    route check 1: 261 markers over the die, 0 found again in 88 local boxes, naming 0 nets, 658 s
+
+The reroute of the two nets took 3,480 s, half of it pin access for the whole design, and
+changed only their wiring (2 of 84,115 nets; 131,642 patch wires before and after). A round
+limit of 0 stops it with ``route check: 1 markers left after 0 rounds``. It has not run inside
+the ECO stage, sign-off was not run on the repaired database, and why the router's end-of-route
+count missed the marker was not found. This run's routing passed the sign-off check without
+it.
 
 What was not run
 ----------------

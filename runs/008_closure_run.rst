@@ -205,8 +205,13 @@ output drives (``pair_count``, ``bubble_count``, ``fit_accepted_count``, ``confi
 ``lower_offset``, ``fifo_free``) stayed unpaired with the netlist's ``u_control.pair_count``
 and the like, together with the copies of ``u_core_reset_sync.delayed_rst_n`` and the other
 registers that the clone step copied. The netlist names the flip-flop instances the same way
-at both stages; why the floorplan trial paired them and the final netlist did not was not
-found. The rtl row stays open with two attempts.
+at both stages. ``signoff run --only rtl`` on this run's own databases places the change at
+the step after global placement that clones control registers and stitches the scan chains:
+before it (``3_1_place_gp_skip_io.odb``) 2,496 of 12,414 registers differ and 533 RTL
+registers are unpaired, as on the floorplan trial; after it (``3_3_place_gp.odb``) 10,861 of
+12,575 differ, with 777 RTL and 734 netlist registers unpaired, among them
+``u_apb_registers.offset_lower``, which is not cloned. What in that step breaks the pairing was
+not found. The rtl row stays open with two attempts.
 
 Static IR drop
 --------------

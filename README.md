@@ -30,8 +30,9 @@ Open items:
   constant, which the RTL holds: the seven equal low bits of each output lane in the output
   FIFO, sign extensions, and Booth digits that are zero in every table entry. Keeping every
   flip-flop left 32 differing on a trial, at 2.5% more area, and is not in the design. On the
-  final netlist the check also leaves registers such as `pair_count` unpaired, which it names
-  by the top-level wire they drive; the floorplan trial paired them, for a reason not found.
+  final netlist the check also leaves registers such as `pair_count` unpaired. On this run's
+  databases that starts at the clone and scan-stitch step after global placement (2,496
+  registers differ before it and 10,861 after), for a reason not found.
 - Pipeline balance (DR-10): 459.8 ps spread over the specification's ranks against 120 ps,
   after three attempts (`runs/007_release.rst`). The x1 Booth-digit flip-flops of every
   multiplier's first stage and about 120 ps of placement noise limit it.

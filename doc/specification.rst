@@ -666,6 +666,13 @@ when the free count that stops the datapath is sampled, since both the count
 and ``advance`` are registered. With 36 = 32 + 4 entries such a sink never
 stops the datapath, and one block leaves every 128 cycles.
 
+A restored lane is the 9-bit value shifted left by 7, 7FFF\ :sub:`16` or
+8000\ :sub:`16`, so its seven low bits are always equal. The FIFO and the
+output register hold each lane as its nine high bits and one low bit, 21 bits
+an entry with the last flag, and the low bit is repeated seven times only at
+the port. The RTL therefore holds no register that synthesis would merge with
+another.
+
 Fit time
 --------
 

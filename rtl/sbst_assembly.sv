@@ -98,7 +98,6 @@ module sbst_assembly #(
   logic [6:0] read_address;
   logic read_enable_a;
   logic read_enable_b;
-  logic read_bank;
   logic read_first;
   logic read_valid;
 
@@ -112,13 +111,11 @@ module sbst_assembly #(
     if (!rst_n) begin
       read_enable_a <= 1'b0;
       read_enable_b <= 1'b0;
-      read_bank <= 1'b0;
       read_first <= 1'b0;
       read_valid <= 1'b0;
     end else if (advance) begin
       read_enable_a <= !read_bank_next;
       read_enable_b <= read_bank_next;
-      read_bank <= read_bank_next;
       read_first <= aligned && (next_position == 7'd0);
       read_valid <= bank_valid[read_bank_next];
     end
@@ -167,7 +164,7 @@ module sbst_assembly #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      select_bank <= read_bank;
+      select_bank <= read_enable_b;  // the bank that was read
     end
   end
 

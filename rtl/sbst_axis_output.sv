@@ -41,18 +41,24 @@ module sbst_axis_output #(
     end
   end
 
-  // gain restore by 2^7 with saturation to 16 bits
-  function automatic logic [15:0] restore(input logic [15:0] value);
+  // Gain restore by 2^7 with saturation to 16 bits. A restored lane is {value[8:0], 7'd0},
+  // 16'h7fff or 16'h8000, so its low seven bits are all equal: a lane is held as its nine high
+  // bits and one low bit, and widened only at the port.
+  function automatic logic [9:0] restore(input logic [15:0] value);
     if ($signed(value) > 16'sd255) begin
-      return 16'h7fff;
+      return {9'h0ff, 1'b1};
     end else if ($signed(value) < -16'sd256) begin
-      return 16'h8000;
+      return {9'h100, 1'b0};
     end else begin
-      return {value[8:0], 7'd0};
+      return {value[8:0], 1'b0};
     end
   endfunction
 
-  logic [31:0] kept_data;
+  function automatic logic [15:0] widen(input logic [9:0] lane);
+    return {lane[9:1], {7{lane[0]}}};
+  endfunction
+
+  logic [19:0] kept_data;
   logic kept_write;
   logic kept_last;
   logic kept_first;
@@ -74,13 +80,18 @@ module sbst_axis_output #(
   end
 
   // fifo storage; m_axis_tready goes straight to the read side because the handshake cannot wait a cycle
-  logic [32:0] storage [DEPTH];
+  logic [20:0] storage [DEPTH];
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH:0] count;
   logic [POINTER_WIDTH:0] count_next;
   logic push;
   logic pop;
+  logic [5:1] free_high;
+
+  // 36 less the count is even exactly when the count is, so bit 0 of the free count is the
+  // count's own bit 0
+  assign fifo_free = {free_high, count[0]};
 
   assign push = advance && kept_write;
   assign pop = (count != '0) && (!m_axis_tvalid || m_axis_tready);
@@ -97,7 +108,7 @@ module sbst_axis_output #(
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
-      fifo_free <= 6'(DEPTH);
+      free_high <= 5'(DEPTH / 2);
       first_kept_written <= 1'b0;
     end else begin
       if (push) begin
@@ -107,7 +118,7 @@ module sbst_axis_output #(
         read_pointer <= (read_pointer == POINTER_WIDTH'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
-      fifo_free <= 6'(DEPTH) - 6'(count_next);
+      free_high <= 5'((6'(DEPTH) - 6'(count_next)) >> 1);
       first_kept_written <= push && kept_first;
     end
   end
@@ -127,14 +138,18 @@ module sbst_axis_output #(
     if (!rst_n) begin
       m_axis_tlast <= 1'b0;
     end else if (pop) begin
-      m_axis_tlast <= storage[read_pointer][32];
+      m_axis_tlast <= storage[read_pointer][20];
     end
   end
 
+  logic [19:0] data_lanes;
+
   always_ff @(posedge clk) begin
     if (pop) begin
-      m_axis_tdata <= storage[read_pointer][31:0];
+      data_lanes <= storage[read_pointer][19:0];
     end
   end
+
+  assign m_axis_tdata = {widen(data_lanes[19:10]), widen(data_lanes[9:0])};
 
 endmodule

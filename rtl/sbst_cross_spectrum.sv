@@ -60,7 +60,7 @@ module sbst_cross_spectrum (
     logic [15:0] upper_real;
     logic [15:0] upper_imag;
     logic [2:0]  cross_tag;
-    logic [2:0]  power_tag;
+    logic        power_step;
     logic [32:0] product_real;
     logic [32:0] product_imag;
 
@@ -81,10 +81,11 @@ module sbst_cross_spectrum (
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             cross_tag <= 3'd0;
-            power_tag <= 3'd0;
+            power_step <= 1'b0;
         end else if (advance) begin
+            // the power add comes one advancing cycle after the cross add
             cross_tag <= {cross_tag[1:0], upper_crossover};
-            power_tag <= {power_tag[1:0], cross_tag[0]};
+            power_step <= cross_tag[2];
         end
     end
 
@@ -176,21 +177,22 @@ module sbst_cross_spectrum (
     logic signed [40:0] ring [2][FIELDS][8];
     logic signed [40:0] head_accumulate [FIELDS];
     logic signed [40:0] head_snapshot [FIELDS];
-    logic signed [40:0] addend [FIELDS];
+    logic signed [32:0] addend [FIELDS];
     logic signed [40:0] base [FIELDS];
     logic signed [40:0] base_held [FIELDS];
-    logic signed [40:0] addend_held [FIELDS];
+    logic signed [32:0] addend_held [FIELDS];
     logic signed [40:0] total [FIELDS];
 
-    assign addend[CROSS_REAL] = 41'($signed(product_real));
-    assign addend[CROSS_IMAG] = 41'($signed(product_imag));
-    assign addend[POWER] = 41'($signed(product_real));
+    // the products are held at their own width and sign-extended in the add
+    assign addend[CROSS_REAL] = $signed(product_real);
+    assign addend[CROSS_IMAG] = $signed(product_imag);
+    assign addend[POWER] = $signed(product_real);
 
     for (genvar field = 0; field < FIELDS; field++) begin : g_field
         assign head_accumulate[field] = role_accumulate ? ring[1][field][0] : ring[0][field][0];
         assign head_snapshot[field] = role_accumulate ? ring[0][field][0] : ring[1][field][0];
         assign base[field] = pair_fresh ? 41'sd0 : head_accumulate[field];
-        assign total[field] = base_held[field] + addend_held[field];
+        assign total[field] = base_held[field] + 41'(addend_held[field]);
     end
 
     assign snapshot_cross_real = head_snapshot[CROSS_REAL];
@@ -202,7 +204,7 @@ module sbst_cross_spectrum (
 
     assign add_step[CROSS_REAL] = advance && pair_add && cross_tag[2];
     assign add_step[CROSS_IMAG] = advance && pair_add && cross_tag[2];
-    assign add_step[POWER] = advance && pair_add && power_tag[2];
+    assign add_step[POWER] = advance && pair_add && power_step;
 
     // The 41-bit add takes a cycle of its own: the operands are held here and the ring turns
     // one cycle later. Adds of one field come eight advancing cycles apart, so the head is

@@ -383,11 +383,12 @@ module sbst_fit (
     // step gated one step ahead so that only the add remains in the product's cycle
     logic signed [32:0] difference [2];
     logic signed [51:0] product [2];
+    logic signed [35:0] addend_phase;
+    logic signed [39:0] addend_gain;
     logic signed [51:0] addend [2];
     logic signed [35:0] slope [2];
     logic signed [38:0] seven [2];
     logic signed [39:0] intercept [2];
-    logic signed [39:0] scale_operand [2];
     logic signed [35:0] slope_rounded [2];
     logic signed [38:0] seven_rounded [2];
     logic [1:0]         slope_up;
@@ -405,8 +406,24 @@ module sbst_fit (
     assign scale_add = (state == LINE) && (step >= 6'd26) && (step <= 6'd40);
     assign weight_bit = LINE_WEIGHT[5'(19 - step)];
     assign scale_bit = GAIN_SCALE[4'(39 - step)];
-    assign scale_operand[0] = 40'(slope[1]);
-    assign scale_operand[1] = intercept[1];
+
+    // The addends are held at the widest operand of their lane (the phase lane's slope has 36
+    // bits, the gain lane's intercept 40) and sign-extended in the add.
+    assign addend[0] = 52'(addend_phase);
+    assign addend[1] = 52'(addend_gain);
+
+    always_ff @(posedge clk) begin
+        if (gate_enable) begin
+            if (weight_prepare) begin
+                addend_phase <= weight_bit ? 36'(difference[0]) : 36'sd0;
+                addend_gain <= weight_bit ? 40'(difference[1]) : 40'sd0;
+            end
+            if (scale_prepare) begin
+                addend_phase <= scale_bit ? 36'(slope[1]) : 36'sd0;
+                addend_gain <= scale_bit ? intercept[1] : 40'sd0;
+            end
+        end
+    end
 
     for (genvar lane = 0; lane < 2; lane++) begin : g_lane
         assign slope_up[lane] = product[lane][15] && ((product[lane][14:0] != 15'd0) || product[lane][16]);
@@ -418,12 +435,6 @@ module sbst_fit (
     always_ff @(posedge clk) begin
         if (gate_enable) begin
             for (int lane = 0; lane < 2; lane++) begin
-                if (weight_prepare) begin
-                    addend[lane] <= weight_bit ? 52'(difference[lane]) : 52'sd0;
-                end
-                if (scale_prepare) begin
-                    addend[lane] <= scale_bit ? 52'(scale_operand[lane]) : 52'sd0;
-                end
                 if (weight_add || scale_add) begin
                     product[lane] <= (product[lane] <<< 1) + addend[lane];
                 end

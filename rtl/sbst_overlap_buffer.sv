@@ -206,14 +206,19 @@ module sbst_overlap_buffer #(
 
     assign sample = stage_bypass ? stage_bypass_sample : (stage_half ? memory_data[47:24] : memory_data[23:0]);
 
-    // outside its own window the register holds zero, so the two buffers can be ORed
+    // Outside its own window the register holds zero, so the two buffers can be ORed. It holds
+    // the two 12-bit samples only; the sign copy and the three zero bits of each 16-bit lane are
+    // wiring.
+    logic [23:0] read_sample;
+
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            read_data <= 32'd0;
+            read_sample <= 24'd0;
         end else if (advance) begin
-            read_data[15:0] <= stage_zero_read ? 16'd0 : {sample[11], sample[11:0], 3'd0};
-            read_data[31:16] <= stage_zero_read ? 16'd0 : {sample[23], sample[23:12], 3'd0};
+            read_sample <= stage_zero_read ? 24'd0 : sample;
         end
     end
+
+    assign read_data = {read_sample[23], read_sample[23:12], 3'd0, read_sample[11], read_sample[11:0], 3'd0};
 
 endmodule

@@ -38,6 +38,83 @@ module sbst_complex_multiplier #(
 
   localparam logic [SUM_WIDTH-1:0] OFFSET = offset_constant();
 
+  // Bits of the carry-save tree's sum and carry that are the same for every input, found at
+  // elaboration by running the tree below on known and unknown bits: the partial products and
+  // negation bits are unknown, the zero fill and the constant row are known. Returns the sum's
+  // known mask and values, then the carry's. Stage 2 takes these bits as constants, so no
+  // register of stage 2 copies a stage-1 register that holds a constant.
+  function automatic logic [4*SUM_WIDTH-1:0] tree_constants();
+    logic [ROWS*SUM_WIDTH-1:0] known;
+    logic [ROWS*SUM_WIDTH-1:0] value;
+    logic [ROWS*SUM_WIDTH-1:0] next_known;
+    logic [ROWS*SUM_WIDTH-1:0] next_value;
+    logic [SUM_WIDTH-1:0] row_known;
+    logic [SUM_WIDTH-1:0] a_known;
+    logic [SUM_WIDTH-1:0] b_known;
+    logic [SUM_WIDTH-1:0] c_known;
+    logic [SUM_WIDTH-1:0] a_value;
+    logic [SUM_WIDTH-1:0] b_value;
+    logic [SUM_WIDTH-1:0] c_value;
+    logic [SUM_WIDTH-1:0] known_one;
+    logic [SUM_WIDTH-1:0] known_zero;
+    int count;
+    int groups;
+    known = '0;
+    value = '0;
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      row_known = '1;
+      for (int bit_index = 0; bit_index < PARTIAL_WIDTH; bit_index++) begin
+        if (2 * digit + bit_index < SUM_WIDTH) begin
+          row_known[2 * digit + bit_index] = 1'b0;
+        end
+      end
+      if (digit > 0) begin
+        row_known[2 * digit - 2] = 1'b0;
+      end
+      known[(2 * digit) * SUM_WIDTH +: SUM_WIDTH] = row_known;
+      known[(2 * digit + 1) * SUM_WIDTH +: SUM_WIDTH] = row_known;
+    end
+    known[(ROWS - 1) * SUM_WIDTH +: SUM_WIDTH] = ~(SUM_WIDTH'(3) << LAST) | OFFSET;
+    value[(ROWS - 1) * SUM_WIDTH +: SUM_WIDTH] = OFFSET;
+    count = ROWS;
+    while (count > 2) begin
+      groups = count / 3;
+      next_known = '0;
+      next_value = '0;
+      for (int group = 0; group < groups; group++) begin
+        a_known = known[(3 * group) * SUM_WIDTH +: SUM_WIDTH];
+        b_known = known[(3 * group + 1) * SUM_WIDTH +: SUM_WIDTH];
+        c_known = known[(3 * group + 2) * SUM_WIDTH +: SUM_WIDTH];
+        a_value = value[(3 * group) * SUM_WIDTH +: SUM_WIDTH];
+        b_value = value[(3 * group + 1) * SUM_WIDTH +: SUM_WIDTH];
+        c_value = value[(3 * group + 2) * SUM_WIDTH +: SUM_WIDTH];
+        known_one = (a_known & a_value & b_known & b_value) | (a_known & a_value & c_known & c_value) |
+                    (b_known & b_value & c_known & c_value);
+        known_zero = (a_known & ~a_value & b_known & ~b_value) | (a_known & ~a_value & c_known & ~c_value) |
+                     (b_known & ~b_value & c_known & ~c_value);
+        next_known[(2 * group) * SUM_WIDTH +: SUM_WIDTH] = a_known & b_known & c_known;
+        next_value[(2 * group) * SUM_WIDTH +: SUM_WIDTH] = a_value ^ b_value ^ c_value;
+        next_known[(2 * group + 1) * SUM_WIDTH +: SUM_WIDTH] = {known_one[SUM_WIDTH-2:0] | known_zero[SUM_WIDTH-2:0], 1'b1};
+        next_value[(2 * group + 1) * SUM_WIDTH +: SUM_WIDTH] = {known_one[SUM_WIDTH-2:0], 1'b0};
+      end
+      for (int extra = 0; extra < count % 3; extra++) begin
+        next_known[(2 * groups + extra) * SUM_WIDTH +: SUM_WIDTH] = known[(3 * groups + extra) * SUM_WIDTH +: SUM_WIDTH];
+        next_value[(2 * groups + extra) * SUM_WIDTH +: SUM_WIDTH] = value[(3 * groups + extra) * SUM_WIDTH +: SUM_WIDTH];
+      end
+      count = groups * 2 + count % 3;
+      known = next_known;
+      value = next_value;
+    end
+    return {known[SUM_WIDTH-1:0], value[SUM_WIDTH-1:0] & known[SUM_WIDTH-1:0],
+            known[2*SUM_WIDTH-1:SUM_WIDTH], value[2*SUM_WIDTH-1:SUM_WIDTH] & known[2*SUM_WIDTH-1:SUM_WIDTH]};
+  endfunction
+
+  localparam logic [4*SUM_WIDTH-1:0] TREE_CONSTANTS = tree_constants();
+  localparam logic [SUM_WIDTH-1:0] SUM_KNOWN = TREE_CONSTANTS[4*SUM_WIDTH-1:3*SUM_WIDTH];
+  localparam logic [SUM_WIDTH-1:0] SUM_VALUE = TREE_CONSTANTS[3*SUM_WIDTH-1:2*SUM_WIDTH];
+  localparam logic [SUM_WIDTH-1:0] CARRY_KNOWN = TREE_CONSTANTS[2*SUM_WIDTH-1:SUM_WIDTH];
+  localparam logic [SUM_WIDTH-1:0] CARRY_VALUE = TREE_CONSTANTS[SUM_WIDTH-1:0];
+
   logic [2*DIGITS-1:0] real_bits;
   logic [2*DIGITS-1:0] imag_bits;
   logic [DIGITS-1:0] real_one;
@@ -204,6 +281,17 @@ module sbst_complex_multiplier #(
   localparam int LOW_WIDTH = SHIFT + 4;
   localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
 
+  // stage 1 as stage 2 reads it, with the tree's constant bits as constants
+  logic [SUM_WIDTH-1:0] real_sum_read;
+  logic [SUM_WIDTH-1:0] real_carry_read;
+  logic [SUM_WIDTH-1:0] imag_sum_read;
+  logic [SUM_WIDTH-1:0] imag_carry_read;
+
+  assign real_sum_read = (real_sum_q & ~SUM_KNOWN) | SUM_VALUE;
+  assign real_carry_read = (real_carry_q & ~CARRY_KNOWN) | CARRY_VALUE;
+  assign imag_sum_read = (imag_sum_q & ~SUM_KNOWN) | SUM_VALUE;
+  assign imag_carry_read = (imag_carry_q & ~CARRY_KNOWN) | CARRY_VALUE;
+
   logic [LOW_WIDTH:0] real_low;
   logic [LOW_WIDTH:0] imag_low;
   logic [LOW_WIDTH-SHIFT-1:0] real_low_q;
@@ -217,8 +305,8 @@ module sbst_complex_multiplier #(
   logic [HIGH_WIDTH-1:0] imag_high_sum_q;
   logic [HIGH_WIDTH-1:0] imag_high_carry_q;
 
-  assign real_low = {1'b0, real_sum_q[LOW_WIDTH-1:0]} + {1'b0, real_carry_q[LOW_WIDTH-1:0]};
-  assign imag_low = {1'b0, imag_sum_q[LOW_WIDTH-1:0]} + {1'b0, imag_carry_q[LOW_WIDTH-1:0]};
+  assign real_low = {1'b0, real_sum_read[LOW_WIDTH-1:0]} + {1'b0, real_carry_read[LOW_WIDTH-1:0]};
+  assign imag_low = {1'b0, imag_sum_read[LOW_WIDTH-1:0]} + {1'b0, imag_carry_read[LOW_WIDTH-1:0]};
 
   always_ff @(posedge clk) begin
     if (advance) begin
@@ -228,10 +316,10 @@ module sbst_complex_multiplier #(
       imag_low_carry_q <= imag_low[LOW_WIDTH];
       real_tie_q <= real_low[SHIFT-1:0] == '0;
       imag_tie_q <= imag_low[SHIFT-1:0] == '0;
-      real_high_sum_q <= real_sum_q[SUM_WIDTH-1:LOW_WIDTH];
-      real_high_carry_q <= real_carry_q[SUM_WIDTH-1:LOW_WIDTH];
-      imag_high_sum_q <= imag_sum_q[SUM_WIDTH-1:LOW_WIDTH];
-      imag_high_carry_q <= imag_carry_q[SUM_WIDTH-1:LOW_WIDTH];
+      real_high_sum_q <= real_sum_read[SUM_WIDTH-1:LOW_WIDTH];
+      real_high_carry_q <= real_carry_read[SUM_WIDTH-1:LOW_WIDTH];
+      imag_high_sum_q <= imag_sum_read[SUM_WIDTH-1:LOW_WIDTH];
+      imag_high_carry_q <= imag_carry_read[SUM_WIDTH-1:LOW_WIDTH];
     end
   end
 

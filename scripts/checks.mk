@@ -32,6 +32,26 @@ check-utilization:
 
 check-own-all: check-clock check-vt check-stages check-fanout check-utilization
 
+# The sign-off command's RTL comparison on the database just before the clone step after global
+# placement. It stands in for the comparison of the final netlist, which does not pair the
+# registers that the clone step adds; equiv compares the final netlist with the synthesized one.
+CHECK_BEFORE_CLONE ?= $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
+RTL_CHECK = signoff run $(SIGNOFF_CONFIG) --only rtl -j $(SIGNOFF_JOBS)
+
+.PHONY: check-rtl-before-clone check-rtl-before-clone-selftest
+check-rtl-before-clone:
+	$(RTL_CHECK) -D database=$(CHECK_BEFORE_CLONE) --out $(CHECKS_BUILD)/rtl_before_clone
+
+# the same comparison fails on that database with one register's input inverted
+check-rtl-before-clone-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/make_bad_database.py logic $(CHECK_BEFORE_CLONE) $(CHECKS_BUILD)/bad_logic.odb
+	@status=0; $(RTL_CHECK) -D database=$(CHECKS_BUILD)/bad_logic.odb --out $(CHECKS_BUILD)/rtl_bad_logic \
+		> $(CHECKS_BUILD)/selftest_rtl.log 2>&1 || status=$$?; tail -n 12 $(CHECKS_BUILD)/selftest_rtl.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL  rtl" $(CHECKS_BUILD)/selftest_rtl.log; then \
+		echo "self-test rtl: expected FAIL rtl with exit status 1, got $$status"; exit 1; fi; \
+	echo "self-test rtl: failed on its bad input"
+
 # Each check must fail on its bad input with exit status 1 and a FAIL line. Status 2 means
 # that the check could not run, which does not count.
 expect_fail = mkdir -p $(CHECKS_BUILD); status=0; \

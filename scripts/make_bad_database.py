@@ -97,9 +97,29 @@ def lost_stage(block):
     print(f"{moved} carry-save registers of u_correction renamed")
 
 
+# put an inverter in front of one register's D input, so that the netlist no longer matches
+# the RTL there
+def inverted_input(database, block):
+    flop = find(block, r"u_apb_registers\.offset_lower\[0\]\$.*")
+    data = flop.findITerm("D")
+    net = data.getNet()
+    if net is None:
+        sys.exit("ERROR: the register has no D net")
+    x, y = flop.getLocation()
+    inverter = odb.dbInst_create(block, master(database, "INVx1_ASAP7_75t_R"), "bad_input_inverter")
+    inverter.setLocation(x, y)
+    inverter.setPlacementStatus("PLACED")
+    inverter.findITerm("A").connect(net)
+    inverted = odb.dbNet_create(block, "bad_input_inverted")
+    inverter.findITerm("Y").connect(inverted)
+    data.disconnect()
+    data.connect(inverted)
+    print(f"D of {flop.getName()} inverted")
+
+
 def main():
     parser = argparse.ArgumentParser(description="bad copies of a database")
-    parser.add_argument("kind", choices=["slvt", "loads", "area", "stage"])
+    parser.add_argument("kind", choices=["slvt", "loads", "area", "stage", "logic"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--amount", type=float, default=0.0)
@@ -112,6 +132,8 @@ def main():
         more_loads(database, block, int(arguments.amount))
     elif arguments.kind == "area":
         more_area(database, block, arguments.amount)
+    elif arguments.kind == "logic":
+        inverted_input(database, block)
     else:
         lost_stage(block)
     odb.write_db(database, arguments.target)

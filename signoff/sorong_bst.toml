@@ -1,9 +1,14 @@
 include = "signoff/sorong_bst.limits.toml"
 design = "design.json"
 
+# The database is the final one unless -D database=PATH names another: the RTL comparison
+# also runs on the database before the clone step (make check-rtl-before-clone).
+[vars]
+database = "build/flow/results/asap7/sorong_bst/base/6_final.odb"
+
 [files]
 synth = "build/flow/results/asap7/sorong_bst/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/sorong_bst/base/6_final.odb"
+odb = "$database"
 gds = "build/flow/results/asap7/sorong_bst/base/6_final.gds"
 
 [[crossing]]

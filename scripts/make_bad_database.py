@@ -100,7 +100,7 @@ def lost_stage(block):
 # put an inverter in front of one register's D input, so that the netlist no longer matches
 # the RTL there
 def inverted_input(database, block):
-    flop = find(block, r"u_apb_registers\.offset_lower\[0\]\$.*")
+    flop = find(block, r"u_apb_registers\.offset_lower\\?\[0\\?\]\$.*")
     data = flop.findITerm("D")
     net = data.getNet()
     if net is None:

@@ -625,7 +625,9 @@ Configuration and the pairs
        runs and the taps in use stay.
      - length_change (K from 16 to 20 after 8 pairs, no fit at pair 15,
        fits at pairs 27 and 47), fit_pause (FIT_ENABLE low from pair 45 to
-       72 with K = 24 and taps in use, FIT_COUNT held, then the restart)
+       72 with K = 24 and taps in use, FIT_COUNT held, then the restart,
+       and after a core reset FIT_ENABLE low at pair 38 while the swap of
+       the fit of pair 23 waits, so TAPS_VALID stays 0)
    * - A transfer that carries the values the core already applies
      - Nothing changes, and no restart.
      - apb_reset (the defaults after ``presetn`` equal the applied offsets, K
@@ -748,9 +750,15 @@ Fit and taps
      - The swap waits for the advancing cycle in which pair e + 17 reaches the
        correction, so no pair sees two banks.
      - swap_stall (the backpressure sink for 50 valid pairs with K = 16,
-       swaps at pairs 32 and 48, eight source and sink seeds). In these runs
-       the datapath stalls only between slot positions 8 and 68, and the swap
-       is made near position 79, so no run stalls in the swap cycle itself.
+       swaps at pairs 32 and 48, eight source and sink seeds). Before the
+       swap at pair 32 the sink takes 28 beats of block 30 and holds, which
+       stops the datapath in the slot in which pair 32 reaches the
+       correction, and PAIR_COUNT read twice in the hold shows the stop. The
+       swap at pair 48 gets no such hold, because no valid pair follows its
+       slot to show a datapath that did not stop. No stall can fall in the
+       swap cycle itself, because ``advance`` falls only while a block enters
+       the output FIFO, at slot positions 3 to 68, and the swap is made at
+       position 76.
 
 Streams and stalls
 ------------------

@@ -122,6 +122,12 @@ patch = "tests/faults/output_data_unknown.patch"
 command = "make sim-four-state SIM_RUNS=rtl"
 says = "FAIL m_axis_tdata"
 
+# a control unit that ignores FIT_ENABLE in its restart condition (interface case C-3)
+[[fault]]
+patch = "tests/faults/control_ignores_fit_enable.patch"
+command = "make bench-interface"
+says = "FAIL C-3 fit_pause"
+
 # core of the outline fixed at RTL freeze (198.288 x 123.930 um); the die is a locked goal
 [[goal]]
 figure = "core_area_um2"

@@ -239,6 +239,31 @@ module sorong_bst_tb;
   logic [11:0] slot_address [SLOT_LIMIT];
   logic [31:0] slot_value [SLOT_LIMIT];
   int checkpoint_count = 0;
+  int compare_limit = OUTPUT_DEPTH;
+  int unchecked_beats = 0;
+
+  // swap_stall holds
+  // The sink takes this many beats of a block and then holds. The output register keeps one more
+  // and the FIFO the other 35, which leaves less free space than advance needs, so the datapath
+  // stops just after the last sample of the block has entered.
+  localparam int HOLD_BEATS = 28;
+  localparam int HOLD_SETTLE_PCLK = 40;
+  localparam int HOLD_LEAD_PAIRS = 2;
+  localparam int HOLD_PIPELINE_SLOTS = 4;
+  localparam int HOLD_RUSH_BLOCKS = 8;
+  localparam int HOLD_LIMIT = 8;
+  bit hold_run = 1'b0;
+  int hold_blocks [HOLD_LIMIT];
+  int hold_total = 0;
+  int hold_next = 0;
+  bit hold_active = 1'b0;
+  bit hold_release = 1'b0;
+  bit hold_frozen = 1'b0;
+  longint hold_ready_cycles = 0;
+
+  // fit_pause cancel after a core reset
+  localparam int CANCEL_LEAD_PAIRS = 2;
+  bit cancel_run = 1'b0;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
@@ -257,6 +282,12 @@ module sorong_bst_tb;
     if (sink_phase_cycles > 0 && (core_cycle / sink_phase_cycles) % 2 == 1)
       return sink_slow_percent;
     return sink_ready_percent;
+  endfunction
+
+  // the source runs without gaps ahead of a hold, so no bubble falls between the held block and
+  // the swap pair
+  function automatic bit hold_near();
+    return hold_next < hold_total && sink_index >= (hold_blocks[hold_next] - HOLD_RUSH_BLOCKS) * BLOCK_LENGTH;
   endfunction
 
   function automatic string now();
@@ -360,12 +391,17 @@ module sorong_bst_tb;
         sink_mode = SINK_RANDOM;
         sink_ready_percent = 75;
       end
-      "offset_stream", "length_change", "fit_pause", "offset_pair", "threshold_edge", "record_twice",
-      "record_offset", "restart_fit", "record_apb_reset", "record_core_reset", "offset_range": begin
+      "offset_stream", "length_change", "offset_pair", "threshold_edge", "record_twice", "record_offset",
+      "restart_fit", "record_apb_reset", "record_core_reset", "offset_range": begin
         interface_run = 1'b1;
+      end
+      "fit_pause": begin
+        interface_run = 1'b1;
+        cancel_run = 1'b1;
       end
       "swap_stall": begin
         interface_run = 1'b1;
+        hold_run = 1'b1;
         gap_percent = 30;
         gap_max = 8;
         sink_mode = SINK_RANDOM;
@@ -521,7 +557,7 @@ module sorong_bst_tb;
       if (burst_left == 0 && pause_percent > 0) begin
         source_random = next_random(source_random);
         gap_left = (pick(source_random, 1, 100) <= pause_percent) ? pick(next_random(source_random), 0, pause_max) : 0;
-      end else if (gap_percent > 0) begin
+      end else if (gap_percent > 0 && !hold_near()) begin
         source_random = next_random(source_random);
         gap_left = (pick(source_random, 1, 100) <= gap_percent) ? pick(next_random(source_random), 1, gap_max) : 0;
       end
@@ -553,7 +589,13 @@ module sorong_bst_tb;
       end else begin
         logic expected_last;
         expected_last = ((sink_index - sink_base) % BLOCK_LENGTH) == BLOCK_LENGTH - 1;
-        if (interface_run) begin
+        if (interface_run && sink_index >= compare_limit) begin
+          unchecked_beats++;
+          if (m_axis_tlast !== expected_last)
+            report_error($sformatf("beat %0d (block %0d sample %0d): tlast %b, expected %b", sink_index,
+                                   (sink_index - sink_base) / BLOCK_LENGTH, (sink_index - sink_base) % BLOCK_LENGTH,
+                                   m_axis_tlast, expected_last));
+        end else if (interface_run) begin
           compare_outcomes(expected_last);
         end else if (m_axis_tdata !== expected_samples[sink_index] || m_axis_tlast !== expected_last) begin
           mismatch_count++;
@@ -569,6 +611,9 @@ module sorong_bst_tb;
         tlast_count++;
       end
     end
+
+    if (hold_frozen && s_axis_tready === 1'b1)
+      hold_ready_cycles++;
 
     stall_cycles++;
     if (setup_done && !run_finished && stall_cycles > STALL_LIMIT_CYCLES) begin
@@ -672,14 +717,28 @@ module sorong_bst_tb;
         end
       end
 
-      case (sink_mode)
-        SINK_ALWAYS: m_axis_tready <= 1'b1;
-        SINK_HALF: m_axis_tready <= !m_axis_tready;
-        default: begin
-          sink_random = next_random(sink_random);
-          m_axis_tready <= pick(sink_random, 1, 100) <= sink_percent();
+      // a hold takes every beat of the block before, so the FIFO is empty when the held block
+      // starts to enter it
+      if (hold_active) begin
+        m_axis_tready <= 1'b0;
+        if (hold_release) begin
+          hold_active = 1'b0;
+          hold_release = 1'b0;
+          hold_next++;
         end
-      endcase
+      end else if (hold_next < hold_total && sink_index >= (hold_blocks[hold_next] - 1) * BLOCK_LENGTH) begin
+        hold_active = sink_index >= hold_blocks[hold_next] * BLOCK_LENGTH + HOLD_BEATS;
+        m_axis_tready <= !hold_active;
+      end else begin
+        case (sink_mode)
+          SINK_ALWAYS: m_axis_tready <= 1'b1;
+          SINK_HALF: m_axis_tready <= !m_axis_tready;
+          default: begin
+            sink_random = next_random(sink_random);
+            m_axis_tready <= pick(sink_random, 1, 100) <= sink_percent();
+          end
+        endcase
+      end
 
       // AXI4-Stream: no valid beat while the reset is low, the power-up reset included
       if ((core_reset_started && !core_reset_released) || !core_rst_n || source_hold) begin
@@ -1601,6 +1660,120 @@ module sorong_bst_tb;
       player_step++;
   endtask
 
+  // swap_stall: one hold on the block of pair e + 15 for each swap that falls inside the run.
+  // A valid pair must still follow the held slot, since a datapath that went on past the block
+  // shows only by that pair's count.
+  task automatic plan_holds();
+    int length;
+    int pairs;
+    length = int'(meta[7]);
+    pairs = output_total / BLOCK_LENGTH;
+    for (int last = length - 1;
+         length > 0 && last + TAP_LAG_PAIRS - HOLD_LEAD_PAIRS + HOLD_PIPELINE_SLOTS < pairs && hold_total < HOLD_LIMIT;
+         last += length) begin
+      hold_blocks[hold_total] = last + TAP_LAG_PAIRS - HOLD_LEAD_PAIRS;
+      hold_total++;
+    end
+    if (hold_total == 0)
+      report_error($sformatf("case not exercised: no swap falls inside %0d pairs with K = %0d", pairs, length));
+  endtask
+
+  // Block n enters the FIFO in the fourth slot after pair n starts, and pair n + 2 reaches the
+  // correction later in that slot. A frozen datapath shows as a pair count that stays at n + 4
+  // while the slots would otherwise move on.
+  task automatic hold_checks();
+    logic [31:0] pairs [2];
+    logic [31:0] bubbles [2];
+    int block;
+    longint ready_before;
+    for (int h = 0; h < hold_total; h++) begin
+      block = hold_blocks[h];
+      while (!hold_active || hold_next != h)
+        @(posedge pclk);
+      wait_pclk(HOLD_SETTLE_PCLK);
+      ready_before = hold_ready_cycles;
+      hold_frozen = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        if (k > 0)
+          wait_pclk(HOLD_SETTLE_PCLK);
+        apb_read(ADDR_PAIR_COUNT, pairs[k]);
+        apb_read(ADDR_BUBBLE_COUNT, bubbles[k]);
+      end
+      hold_frozen = 1'b0;
+      hold_release = 1'b1;
+      if (hold_ready_cycles != ready_before)
+        report_error($sformatf("s_axis_tready high in %0d cycles while block %0d was held", hold_ready_cycles - ready_before,
+                               block));
+      if (pairs[0] != pairs[1] || bubbles[0] != bubbles[1])
+        report_error($sformatf("case not exercised: PAIR_COUNT %0d then %0d, BUBBLE_COUNT %0d then %0d while block %0d was held, so the datapath did not stop",
+                               pairs[0], pairs[1], bubbles[0], bubbles[1], block));
+      else if (int'(pairs[0]) != block + HOLD_PIPELINE_SLOTS)
+        report_error($sformatf("case not exercised: PAIR_COUNT %0d while block %0d was held, so pair %0d does not reach the correction in the held slot",
+                               pairs[0], block, block + HOLD_LEAD_PAIRS));
+      else
+        $display("%s: block %0d held at beat %0d with PAIR_COUNT %0d and BUBBLE_COUNT %0d in both reads, so the datapath stood in the slot in which pair %0d reaches the correction",
+                 test_name, block, HOLD_BEATS, pairs[0], bubbles[0], block + HOLD_LEAD_PAIRS);
+    end
+  endtask
+
+  // fit_pause: after a core reset FIT_ENABLE falls two pairs before the first swap is due, and
+  // the restart must cancel that swap, which TAPS_VALID shows. The pairs before the swap repeat
+  // the first blocks of the case, and the block of the swap pair is not compared, because the
+  // case holds it only with the fitted taps.
+  task automatic cancel_check();
+    int swap_pair;
+    int cancel_pair;
+    int case_beats;
+    logic [31:0] status;
+    logic [31:0] fits;
+    swap_pair = int'(meta[7]) - 1 + TAP_LAG_PAIRS;
+    cancel_pair = swap_pair - CANCEL_LEAD_PAIRS;
+    if (meta[7] == 0 || (swap_pair + 1) * BLOCK_LENGTH > output_total) begin
+      report_error($sformatf("case not exercised: K = %0d puts the first swap beyond the case's %0d blocks", meta[7],
+                             output_total / BLOCK_LENGTH));
+      return;
+    end
+
+    case_beats = sink_index;
+    source_hold = 1'b1;
+    core_reset_request = 1'b1;
+    wait (core_reset_released);
+    limit_lower = WINDOW_LENGTH + (cancel_pair - 1) * WINDOW_LENGTH / 2;
+    limit_upper = limit_lower;
+    sink_limit = (swap_pair + 1) * BLOCK_LENGTH;
+    compare_limit = swap_pair * BLOCK_LENGTH;
+    output_total = sink_limit;
+    source_hold = 1'b0;
+    wait_active_config("after the core reset", 4000);
+    wait_source_idle(event_total);
+    wait_pair_count(event_total, cancel_pair);
+
+    apb_write(ADDR_CONTROL, 32'h0, 1'b0);
+    shadow_write(ADDR_CONTROL, 32'h0);
+    wait_active_config("FIT_ENABLE low", 4000);
+    limit_lower = WINDOW_LENGTH + swap_pair * WINDOW_LENGTH / 2;
+    limit_upper = limit_lower;
+    wait_source_idle(event_total);
+    wait_pair_count(event_total, swap_pair + 1);
+    while (sink_index < sink_limit)
+      @(posedge pclk);
+    wait_pclk(500);
+
+    read_latency("after the core reset", 1'b1);
+    apb_read(ADDR_FIT_COUNT, fits);
+    apb_read(ADDR_STATUS, status);
+    if (fits !== 32'h1)
+      report_error($sformatf("case not exercised: FIT_COUNT %08x after pair %0d, expected one accepted fit", fits,
+                             swap_pair));
+    else if (status[0] !== 1'b0)
+      report_error($sformatf("STATUS %08x after pair %0d: TAPS_VALID is 1, so the swap of the fit of pair %0d was made although FIT_ENABLE fell at pair %0d",
+                             status, swap_pair, swap_pair - TAP_LAG_PAIRS, cancel_pair));
+    else
+      $display("%s: FIT_ENABLE low from pair %0d after the case's %0d beats and a core reset, FIT_COUNT %08x and TAPS_VALID 0 after pair %0d, so the swap of the fit of pair %0d was cancelled (%0d beats of block %0d not compared)",
+               test_name, cancel_pair, case_beats, fits, swap_pair, swap_pair - TAP_LAG_PAIRS, unchecked_beats,
+               swap_pair);
+  endtask
+
   initial begin : player
     logic [31:0] value;
     if (!$value$plusargs("test=%s", test_name))
@@ -1613,6 +1786,8 @@ module sorong_bst_tb;
       load_case();
     if (error_count == 0 && interface_run)
       load_choices();
+    if (error_count == 0 && hold_run)
+      plan_holds();
     if (error_count != 0)
       finish_run();
     source_random = 32'h9E37_79B9 ^ seed;
@@ -1668,6 +1843,8 @@ module sorong_bst_tb;
       @(posedge pclk);
     if (latency_seen < 0)
       poll_latency("first output", 4000);
+    if (hold_run)
+      hold_checks();
     wait_source_idle(event_total);
     while (sink_index < sink_limit)
       @(posedge pclk);
@@ -1677,6 +1854,8 @@ module sorong_bst_tb;
     final_checks();
     if (interface_run)
       outcome_checks();
+    if (cancel_run)
+      cancel_check();
     finish_run();
   end
 

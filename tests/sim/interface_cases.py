@@ -11,6 +11,9 @@ from random_start import REPOSITORY, build
 SUMMARY = re.compile(r"^(\w+): (\d+) beats taken, stream at (\d+) of (\d+), .*, (\d+) errors$")
 MATCHED = re.compile(r"^\w+: output and status match (outcome \d+ of \d+)$")
 BOUNDARY = re.compile(r"^\w+: boundary \d+ \((\w+) <= (\d+)\) lies in pairs (-?\d+) to (-?\d+)$")
+HELD = re.compile(r"^\w+: block \d+ held at beat \d+ .* in which pair (\d+) reaches the correction$")
+CANCELLED = re.compile(r"^\w+: FIT_ENABLE low from pair (\d+) after the case's (\d+) beats .* the fit of pair (\d+) was "
+                       r"cancelled")
 TROUBLE = re.compile(r"^%Error|Assertion failed|BENCH FAIL", re.M)
 PERIOD = "+period_ns=0.889"
 
@@ -60,6 +63,13 @@ def simulate(program, work, test, seed, timeout):
         boundary = BOUNDARY.match(line)
         if boundary:
             details.append(f"{boundary[1]} <= {boundary[2]} applied in pairs {boundary[3]} to {boundary[4]}")
+    held = [match[1] for match in map(HELD.match, lines) if match]
+    if held:
+        plural = "s" if len(held) > 1 else ""
+        details.append(f"datapath held in the slot{plural} of swap pair{plural} {' and '.join(held)}")
+    for match in filter(None, map(CANCELLED.match, lines)):
+        details.append(f"after {match[2]} beats and a core reset, FIT_ENABLE low at pair {match[1]} cancelled "
+                       f"the swap of the fit of pair {match[3]}")
     return True, f"{name}: {', '.join(details)}, {time.monotonic() - began:.1f} s"
 
 

@@ -1,3 +1,14 @@
+# Slew once more after timing repair. repair_timing removes buffers and merges their loads
+# upstream without repairing slew again: run 009 lost a scan_en tree buffer here, and the
+# branch kept 137 SE loads on one BUFx10 and reached 553 ps once extracted (limit 320 ps).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew.rpt
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+
 # clock wiring by layer, against the layer that set_wire_rc -clock assumes
 set clock_nets {}
 foreach net [[ord::get_db_block] getNets] {

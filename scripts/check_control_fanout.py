@@ -9,13 +9,13 @@ CONTROL_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "control
 # Patterns end a register's path without bit indexes, and a flop that matches neither the
 # control list nor this one stops the check.
 DATA = [
-    r"\w*data", r"\w+_data_pin", r"\w+_sample", r"line", r"delayed", r"storage", r"ring", r"product",
+    r"\w*data", r"data_lanes", r"\w+_data_pin", r"\w+_sample", r"line", r"delayed", r"storage", r"ring", r"product",
     r"product_(real|imag)", r"(real|imag)_(sum|carry|low|low_carry|tie|high_sum|high_carry)_q", r"lower_held",
     r"(base|addend)_held", r"tap_flip",
     r"u_cross_spectrum\.(lower|upper)_(real|imag)", r"\w+_bundle", r"\w*threshold",
     r"\w*accum_length", r"\w*offset_(lower|upper)", r"(lower|upper)_offset", r"\w*fit_enable",
     r"fit_(alpha|beta|gain_intercept|gain_slope|target_pair)", r"\w+_pair", r"latency",
-    r"addend", r"bits", r"delta", r"difference", r"divisor_held", r"feed", r"remainder",
+    r"addend", r"addend_(gain|phase)", r"bits", r"delta", r"difference", r"divisor_held", r"feed", r"remainder",
     r"gain", r"gain_[ab]", r"intercept", r"slope", r"seven", r"phase", r"theta", r"theta_previous",
     r"unwrapped", r"weighted", r"total", r"magnitude_\w+", r"power_(divided|even|odd|limit)",
     r"cross_limit", r"tap_(angle|magnitude)", r"[xyz]_(add|out|shifted)", r"apb_pslverr",

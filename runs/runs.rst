@@ -239,3 +239,33 @@ stage did not produce the figure.
      - none; DRC, LVS and router rules pass
      - 12,530 placed (86,543 cells)
      - 008_closure_run.rst
+   * - RTL comparison trials
+     - 90e5e9a, 419acae
+     - floorplan and global placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 74,689 cells after synthesis
+     - 009_rtl_comparison_run.rst (0 of 11,978 registers differ before the clone step)
+   * - global route with slew repair after timing repair (trial)
+     - 5067f17
+     - global route, on run 009's clock-tree database
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - 009_rtl_comparison_run.rst (one ``scan_en`` branch of 137 loads split, 15 left)
+   * - make signoff, RTL comparison run
+     - f75c009
+     - sign-off, SIGNOFF FAIL (electrical, equiv; rtl open)
+     - +4.3 extracted, SS, func
+     - 0
+     - +10.9 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,443 placed (85,357 cells)
+     - 009_rtl_comparison_run.rst

@@ -35,9 +35,10 @@ check-own-all: check-clock check-vt check-stages check-fanout check-utilization
 # The sign-off command's RTL comparison on the database just before the clone step after global
 # placement. It stands in for the comparison of the final netlist, which does not pair the
 # registers that the clone step adds (equiv compares the final netlist with the synthesized one).
-# The command's verdict on this database also asks for the rtl pending row to go, since nothing
-# fails under it here; scripts/check_rtl_items.py therefore judges the comparison's own items
-# from the report and sets only that one aside.
+# Nothing fails under the rtl pending row on this database, which the command reports as a
+# failed item unless the row's reason starts with tool: (then as a note), so
+# scripts/check_rtl_items.py judges the comparison's own items from the report and sets only
+# that one aside.
 CHECK_BEFORE_CLONE ?= $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
 rtl_items = signoff run $(SIGNOFF_CONFIG) --only rtl -j $(SIGNOFF_JOBS) -D database=$(1) --out $(2) \
 	> $(2).log 2>&1; tail -n 12 $(2).log; $(PYTHON) scripts/check_rtl_items.py $(2)/report.json

@@ -10,39 +10,57 @@ one 64-sample output block per 128 cycles.
 
 ![Routed design](doc/images/layout.png)
 
-The picture is the routed database of the closure run of commit 9e3d06f (`make picture`):
+The picture is the routed database of run 009, commit f75c009 (`make picture`):
 the eight register files in four facing pairs along the north edge, s_axis pins on the west
 edge, m_axis on the east edge, APB and scan on the south edge.
 
 ## Status
 
-The figures below come from `make signoff` of commit 9e3d06f in a clean clone with an empty
-`HOME` (`runs/008_closure_run.rst`), unless a row names another run. The verdict is **SIGNOFF
-OPEN**, so the design is **not signed off**: 27 of the command's checks passed and the RTL
-comparison stayed open on its pending row. Of the own checks, the stage spread failed and every
-other passed. Every open item is in `signoff/pending` with its figure, and in the list below.
+The figures below come from `make signoff` of commit f75c009 in a clean clone with an empty
+`HOME` (`runs/009_rtl_comparison_run.rst`), unless a row names another run. The verdict is
+**SIGNOFF FAIL**, so the design is **not signed off**: 25 of the command's checks passed,
+electrical and equiv failed, and the RTL comparison stayed open on its pending row, which
+starts with `tool:`. Of the own checks, the stage spread and the four-state run of the netlist
+failed, the control fan-out check could not run on five new register names (it passes on the
+same database with them listed, commit 1fd12f6), and every other passed. Commits 5067f17 and 1fd12f6 change the flow after
+this run, so its figures are not yet those of the head of `main`.
 
 Open items:
 
-- Equivalence with the RTL: 10,848 of 12,549 registers and 12 of 69 outputs differ on the final
-  netlist. Synthesis now keeps the RTL's register names (a floorplan trial of the same netlist
-  left 2,496 differing), and what stays unpaired are registers that synthesis merges or finds
-  constant, which the RTL holds: the seven equal low bits of each output lane in the output
-  FIFO, sign extensions, and Booth digits that are zero in every table entry. Keeping every
-  flip-flop left 32 differing on a trial, at 2.5% more area, and is not in the design. On the
-  final netlist the check also leaves registers such as `pair_count` unpaired. On this run's
-  databases that starts at the clone and scan-stitch step after global placement (2,496
-  registers differ before it and 10,861 after), for a reason not found.
-- Pipeline balance (DR-10): 459.8 ps spread over the specification's ranks against 120 ps,
+- Slew on one `scan_en` branch (electrical): 101 SE pins at up to 553 ps against 320 ps. The
+  timing repair after global route removed a buffer of the `scan_en` tree and merged its 62
+  loads into the branch above it (137 loads on one BUFx10), and the stock step repairs slew
+  only before that repair. Commit 5067f17 repairs slew once more after it. On this run's
+  clock-tree database that step found the one net and split it (15 loads left); routing and
+  sign-off with it are still to run.
+- Equivalence with the synthesized netlist (equiv): two of the clone step's 618 register
+  copies (`ac_one[6]_clone1` of the correction multiplier and of the inverse FFT's third
+  twiddle multiplier) get no partner, and the 84 sum and carry registers that read them
+  differ. It starts at the clone step; each copy takes its original's D net, a clock from a
+  copy of the same clock gate and SE from the `scan_en` tree, like the other 616. The cause
+  was not found. Run 008 paired all 624 copies.
+- Four-state run of the netlist: after reset, `m_axis_tdata` is unknown on 60 of the 64 output
+  beats of the final netlist, while the RTL run passes and the two-state gate-level runs from
+  random starts match the model. The netlist of the floorplan database shows the same, so it
+  comes with synthesis of the RTL changes 90e5e9a and 419acae (run 008's netlist passed). The
+  unknown state was not traced.
+- Equivalence with the RTL (`tool:`): the command's RTL comparison does not pair the registers
+  that the clone step copies, although its help says that cloned registers are handled. On the
+  final netlist 10,970 of 12,137 registers differ. On the database just before the clone step
+  it proves every register, output and register-file input (the own check `make
+  check-rtl-before-clone`, which stands in, passed in this run), and on the database after the
+  step it proves every register again once each copy is replaced by a buffer from its
+  original. The RTL no longer holds registers that synthesis merges or finds constant (commits
+  90e5e9a and 419acae), which left 2,496 registers differing before the clone step in run 008.
+- Pipeline balance (DR-10): 402.6 ps spread over the specification's ranks against 120 ps,
   after three attempts (`runs/007_release.rst`). The x1 Booth-digit flip-flops of every
   multiplier's first stage and about 120 ps of placement noise limit it.
 
-Closed since the release: the static IR drop (2.20% on VDD and 2.17% on VSS, from 3.69% and
-3.70%, with denser M6 to M8 stacks over the register files) and the router rules (no marker in
-this run's routing). Closed since the first full pass (run 005 of d6b3374): setup and hold in
-both modes at every corner, the clock insertion delay, equivalence with the synthesized
-netlist, gate-level runs from random and all-ones starts, control fan-out, register files in
-scan shift, and the four-state run of the netlist.
+Closed since the release: the static IR drop (3.69% and 3.70% in the release, 2.20% since run
+008, with denser M6 to M8 stacks over the register files) and the router rules (no marker
+since run 008). Closed since the first full pass (run 005 of d6b3374): setup and hold in both
+modes at every corner, the clock insertion delay, gate-level runs from random and all-ones
+starts, control fan-out, register files in scan shift, and the four-state run of the netlist.
 
 ## Release 1.0
 
@@ -59,43 +77,49 @@ reason in the commit and in `runs/006_closure_trials.rst`: one register per cont
 register-file enables gated by `scan_en` and a second core reset level (f8a070e, so the core
 domain enters and leaves reset at the fifth `clk_core` edge), an assertion armed by reset
 (b7e4cbc), and the forward FFT input rank removed with the BF2II operand swap moved (48d8b48).
-**Latency.** The latency constant is 386 cycles: `FIGURE latency_cycles` and the LATENCY
+Two more, with their reasons in `runs/009_rtl_comparison_run.rst`, remove registers that
+synthesis merged or found constant, with no change at the ports: the output FIFO holds each
+lane as nine high bits and one low bit, and sign copies and copied registers go (90e5e9a); the
+complex multiplier's second stage takes the carry-save tree's constant bits as constants
+(419acae). **Latency.** The latency constant is 386 cycles: `FIGURE latency_cycles` and the LATENCY
 register read the same value in every bench run on the RTL and in the gate-level runs of the
 final netlist, before and after each reset (`runs/007_release.rst`, and again in
-`runs/008_closure_run.rst`). **Outline.** The die of 200.448 x 126.630 um (25,383 um2) is a
+`runs/008_closure_run.rst` and `runs/009_rtl_comparison_run.rst`). **Outline.** The die of 200.448 x 126.630 um (25,383 um2) is a
 locked goal and the core of 198.288 x 123.930 um (24,574 um2) a goal in
 `signoff/sorong_bst.toml`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cycles per block (`FIGURE cycles_per_block`) | at most 128 | 128 | `make signoff`, 9e3d06f |
-| Latency (`FIGURE latency_cycles`, LATENCY register) | at most 448 | 386, the same in every run and after each reset, RTL and final netlist (96 gate-level runs print LATENCY 386) | `make signoff`, 9e3d06f (bench and gatesim) |
-| Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, 9e3d06f |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, 9e3d06f |
-| Interface cases C-1 to C-11 and C-13 | all pass | 12 of 12 | `make bench-interface`, 3852934 |
-| Bench from random start states | all pass | 108 of 108 | `make bench-random-start`, b1b8750 |
-| Coverage, lines and branches | 90% | 99.2% and 99.0% | `make signoff`, 9e3d06f |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make signoff`, 9e3d06f |
-| Cells after synthesis | nearest 50,000 by N | 74,054 (86,543 placed) | `make signoff`, 9e3d06f |
-| Setup, func, SS / TT / FF | no violation | +12.5 / +176.2 / +249.6 ps | `make signoff`, 9e3d06f |
-| Hold, func, SS / TT / FF | no violation | +25.6 / +17.2 / +10.2 ps | `make signoff`, 9e3d06f |
-| Setup, shift, SS / TT / FF | no violation | +679.4 / +749.5 / +786.5 ps | `make signoff`, 9e3d06f |
-| Hold, shift, SS / TT / FF | no violation | +25.6 / +17.2 / +10.2 ps | `make signoff`, 9e3d06f |
-| clk_core insertion delay at SS | at most 350 ps | 292.3 ps | `make signoff`, 9e3d06f, own check |
-| clk_core skew at SS | at most 80 ps | 34.8 ps (31.0 ps by the command) | `make signoff`, 9e3d06f, own check |
-| Port registers from the mean clk_core arrival | within 44.5 ps | 13.1 ps | `make signoff`, 9e3d06f |
-| Static IR drop | 3% per rail | 2.20% VDD, 2.17% VSS | `make signoff`, 9e3d06f |
-| Power at TT, workload run | none | 106.8 mW | `make signoff`, 9e3d06f |
-| DRC, LVS | no class beyond a stock block's | pass | `make signoff`, 9e3d06f |
-| Router rules | no violation | no marker | `make signoff`, 9e3d06f |
-| Equivalence with synthesis | proved | proved | `make signoff`, 9e3d06f |
-| Equivalence with the RTL | proved | 10,848 of 12,549 registers differ, open | `make signoff`, 9e3d06f |
-| Utilization at floorplan | 53% | 52.1% (53.3% placed) | `make signoff`, 9e3d06f, own check |
-| SLVT share | at most 32% | 8.1% | `make signoff`, 9e3d06f, own check |
-| Stage slack spread (DR-10) | within 120 ps | 459.8 ps over ranks, open | `make signoff`, 9e3d06f, own check |
-| Control fan-out after placement (DR-11) | at most 24 loads | 24 leaf loads | `make signoff`, 9e3d06f, own check |
-| Scan shift through every chain | all eight chains | pass: 24 of 24 items, seven clk_core chains of 1,707 or 1,708 flip-flops and one pclk chain of 547 shift, and no register file is enabled in 1,804 shift cycles | `make signoff`, 9e3d06f, final netlist |
-| Four-state run after reset | no control output or data beat unknown | pass: 20 of 20 items on the RTL and the netlist, m_axis_tdata known on all 64 beats | `make signoff`, 9e3d06f, final netlist |
+| Cycles per block (`FIGURE cycles_per_block`) | at most 128 | 128 | `make signoff`, f75c009 |
+| Latency (`FIGURE latency_cycles`, LATENCY register) | at most 448 | 386, the same in every run and after each reset, RTL and final netlist (96 gate-level runs print LATENCY 386) | `make signoff`, f75c009 (bench and gatesim) |
+| Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, f75c009 |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, f75c009 |
+| Interface cases C-1 to C-11 and C-13 | all pass | 12 of 12 | `make bench-interface`, f75c009 |
+| Bench from random start states | all pass | 108 of 108 | `make bench-random-start`, 419acae |
+| Coverage, lines and branches | 90% | 99.2% and 99.0% | `make signoff`, f75c009 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make signoff`, f75c009 |
+| Planted faults | each caught | 3 of 3 | `make signoff`, f75c009 |
+| Cells after synthesis | nearest 50,000 by N | 74,681 (85,357 placed) | `make signoff`, f75c009 |
+| Setup, func, SS / TT / FF | no violation | +4.3 / +179.0 / +260.8 ps | `make signoff`, f75c009 |
+| Hold, func, SS / TT / FF | no violation | +30.8 / +19.0 / +10.9 ps | `make signoff`, f75c009 |
+| Setup, shift, SS / TT / FF | no violation | +658.7 / +736.4 / +779.4 ps | `make signoff`, f75c009 |
+| Hold, shift, SS / TT / FF | no violation | +30.8 / +19.0 / +10.9 ps | `make signoff`, f75c009 |
+| clk_core insertion delay at SS | at most 350 ps | 298.7 ps | `make signoff`, f75c009, own check |
+| clk_core skew at SS | at most 80 ps | 36.5 ps (32.8 ps by the command) | `make signoff`, f75c009, own check |
+| Port registers from the mean clk_core arrival | within 44.5 ps | 15.9 ps | `make signoff`, f75c009 |
+| Static IR drop | 3% per rail | 2.20% (15.4 mV) | `make signoff`, f75c009 |
+| Electrical (slew, capacitance) | no violation | 101 SE pins over 320 ps slew, up to 553 ps, open | `make signoff`, f75c009 |
+| Power at TT, workload run | none | 106.5 mW | `make signoff`, f75c009 |
+| DRC, LVS | no class beyond a stock block's | pass | `make signoff`, f75c009 |
+| Router rules | no violation | no marker | `make signoff`, f75c009 |
+| Equivalence with synthesis | proved | 84 of 12,508 registers differ behind 2 unpaired register copies, open | `make signoff`, f75c009 |
+| Equivalence with the RTL | proved | 10,970 of 12,137 registers differ on the final netlist (`tool:`); all 11,978 proved before the clone step | `make signoff`, f75c009, and own check `check-rtl-before-clone` |
+| Utilization at floorplan | 53% | 52.4% (53.2% placed) | `make signoff`, f75c009, own check |
+| SLVT share | at most 32% | 7.7% | `make signoff`, f75c009, own check |
+| Stage slack spread (DR-10) | within 120 ps | 402.6 ps over ranks, open | `make signoff`, f75c009, own check |
+| Control fan-out after placement (DR-11) | at most 24 loads | could not run on five unlisted names; 24 leaf loads with them listed | `make signoff`, f75c009; own check at 1fd12f6 on the same database |
+| Scan shift through every chain | all eight chains | pass: 24 of 24 items, seven clk_core chains of 1,706 or 1,707 flip-flops and one pclk chain of 547 shift, and no register file is enabled in 1,803 shift cycles | `make signoff`, f75c009, final netlist |
+| Four-state run after reset | no control output or data beat unknown | fail: 19 of 20 items; the RTL run passes, the netlist run reads `m_axis_tdata` unknown on 60 of 64 beats, open | `make signoff`, f75c009, final netlist |
 
 The runs behind every figure are in `runs/`, with the table in `runs/runs.rst`.
 
@@ -139,7 +163,9 @@ Other targets: `make` or `make views` (the flow to GDS and the hand-off views in
 GDS, abstract LEF, final netlist, SPEF, SDC, and a Liberty model for each of SS, TT and FF,
 each written in a session with only its corner loaded), `make signoff` (the flow, the views,
 `signoff run signoff/sorong_bst.toml` with every check, then the own checks and simulations on
-the final database; `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv`),
+the final database and the command's RTL comparison on the database before the clone step
+(`make check-rtl-before-clone`, with its self-test); `SIGNOFF_RECORD=1` records the figures
+in `runs/signoff.csv`),
 `make flow-place` and the other `flow-` stages (each runs again only when the content of its
 inputs changes; `flow-eco` swaps cell flavours on the routed database for the last setup and
 hold misses, on parasitics extracted in a session of its own), `make flow-timing` (worst placed
@@ -147,4 +173,4 @@ paths at SS), `make own-checks`, `make picture` and `make ir-picture` (the drop 
 sign-off run). A full `make signoff` took 2 hours 57 minutes on 15 cores at 8 threads in run 005,
 3 hours 54 minutes in run B of `runs/007_release.rst` with another flow beside it, and 4 hours
 27 minutes in `runs/008_closure_run.rst` (160 minutes to detailed routing, then 107), with
-trials and CI beside it.
+trials and CI beside it, and 4 hours 5 minutes in `runs/009_rtl_comparison_run.rst` (125, then 120).

@@ -1,6 +1,6 @@
-# Slew once more after timing repair. repair_timing removes buffers and merges their loads
-# upstream without repairing slew again: run 009 lost a scan_en tree buffer here, and the
-# branch kept 137 SE loads on one BUFx10 and reached 553 ps once extracted (limit 320 ps).
+# Slew once more after timing repair, which removes and inserts buffers without repairing
+# slew again: in run 009 one scan_en branch came out of it with 137 SE loads on one BUFx10
+# and reached 553 ps once extracted (limit 320 ps).
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper

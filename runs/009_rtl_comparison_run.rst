@@ -101,7 +101,7 @@ the row's reason does not start with ``tool:`` (with it, the command passes rtl 
 database and notes that nothing fails under the row).
 Its self-test inverts the input of ``u_apb_registers.offset_lower[0]`` on a copy of that
 database, and the comparison then finds 850 registers differing. equiv, which compares the
-final netlist with the synthesized one, covers the copies.
+final netlist with the synthesized one, covers the copies (616 of 618 in this run, below).
 
 Flow
 ----
@@ -164,9 +164,9 @@ stayed open on its pending row, so the design is not signed off::
 
 **Electrical.** All 101 pins over the slew limit at SS are SE pins on one net, ``net13363``,
 a branch of the ``scan_en`` buffer tree that a BUFx10 drives. It had 75 loads after placement
-and after the clock tree, and 137 after global route: the timing repair there removed 7
-buffers, one of them the next buffer down this branch, and merged its 62 loads into it. The
-stock global-route step repairs slew before its timing repair and not after it. Extracted,
+and after the clock tree, and 137 after global route, where the timing repair removed 7
+buffers and inserted 609. Which of its moves put the 62 loads on the branch was not traced.
+The stock global-route step repairs slew before its timing repair and not after it. Extracted,
 the branch reaches 553 ps against 320 ps. Run 008's repair removed no buffer of that size
 from the tree. Commit 5067f17 repairs slew once more in the global-route hook, after the
 timing repair, within an incremental global route. On this run's clock-tree database the stage

@@ -22,14 +22,15 @@ The figures below come from `make signoff` of commit f75c009 in a clean clone wi
 electrical and equiv failed, and the RTL comparison stayed open on its pending row, which
 starts with `tool:`. Of the own checks, the stage spread and the four-state run of the netlist
 failed, the control fan-out check could not run on five new register names (it passes on the
-same database with them listed, commit 1fd12f6), and every other passed. Commits 5067f17 and 1fd12f6 change the flow after
-this run, so its figures are not yet those of the head of `main`.
+same database with them listed, commit 1fd12f6), and every other passed. Commits 5067f17 and
+1fd12f6 change the flow after this run, so its figures are not yet those of the head of
+`main`.
 
 Open items:
 
 - Slew on one `scan_en` branch (electrical): 101 SE pins at up to 553 ps against 320 ps. The
-  timing repair after global route removed a buffer of the `scan_en` tree and merged its 62
-  loads into the branch above it (137 loads on one BUFx10), and the stock step repairs slew
+  branch came out of the timing repair after global route with 62 more loads (137 on one
+  BUFx10; that repair removed 7 buffers and inserted 609), and the stock step repairs slew
   only before that repair. Commit 5067f17 repairs slew once more after it. On this run's
   clock-tree database that step found the one net and split it (15 loads left); routing and
   sign-off with it are still to run.
@@ -60,7 +61,8 @@ Closed since the release: the static IR drop (3.69% and 3.70% in the release, 2.
 008, with denser M6 to M8 stacks over the register files) and the router rules (no marker
 since run 008). Closed since the first full pass (run 005 of d6b3374): setup and hold in both
 modes at every corner, the clock insertion delay, gate-level runs from random and all-ones
-starts, control fan-out, register files in scan shift, and the four-state run of the netlist.
+starts, control fan-out and register files in scan shift. The four-state run of the netlist,
+closed in run 008, failed again in run 009 (above).
 
 ## Release 1.0
 

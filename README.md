@@ -44,7 +44,8 @@ Open items:
   beats of the final netlist, while the RTL run passes and the two-state gate-level runs from
   random starts match the model. The netlist of the floorplan database shows the same, so it
   comes with synthesis of the RTL changes 90e5e9a and 419acae (run 008's netlist passed). The
-  unknown state was not traced.
+  top six to eight bits of the imaginary lane are unknown at the inverse FFT's last stage, and
+  the output's gain restore spreads them over the beat; where they enter was not traced.
 - Equivalence with the RTL (`tool:`): the command's RTL comparison does not pair the registers
   that the clone step copies, although its help says that cloned registers are handled. On the
   final netlist 10,970 of 12,137 registers differ. On the database just before the clone step

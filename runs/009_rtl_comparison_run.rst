@@ -194,9 +194,9 @@ data. A probe of the floorplan netlist's simulation (Icarus, outside the project
 shows the unknown bits already at the inverse FFT's last butterfly register: from 980 ns its
 imaginary lane has its top six to eight bits unknown and the rest known, and the gain restore
 of the output, which compares the whole lane, then makes every bit of the beat unknown. The
-RTL's restore takes the in-range branch when the comparison is unknown, which hides the same
-bits there. Where the unknown top bits enter the inverse FFT was not traced, so the item stays
-open.
+RTL's restore takes the in-range branch when the comparison is unknown, so it would hide such
+bits; whether the RTL run holds them too was not checked. Where the unknown top bits enter the
+inverse FFT was not traced, so the item stays open.
 
 **RTL comparison.** On the final netlist 10,970 of 12,137 registers and 37 register-file
 inputs differ, with 222 RTL and 695 netlist registers unpaired, as on the database after the

@@ -12,11 +12,18 @@ RTL_DIR ?= $(CURDIR)/rtl
 SIM_ARGUMENTS = --results $(FLOW_RESULTS) --platform $(FLOW_HOME)/platforms/asap7 \
 	--timeout $(SIM_TIMEOUT) $(if $(SIM_NETLIST),--netlist $(SIM_NETLIST))
 
-.PHONY: sim-four-state sim-scan-shift bench-random-start
+.PHONY: sim-four-state sim-four-state-trace sim-scan-shift bench-random-start
 
 sim-four-state:
 	$(SIM_PYTHON) tests/sim/run.py four-state $(SIM_ARGUMENTS) --runs $(SIM_RUNS) --rtl $(RTL_DIR) \
 		$(if $(SIM_FORCE_UNKNOWN),--force-unknown $(SIM_FORCE_UNKNOWN) --build $(SIM_BUILD)/fault,--build $(SIM_BUILD))
+
+# where an unknown bit of the four-state netlist run comes from, after sim-four-state: the run is
+# repeated with its top-level nets dumped, and the earliest unknown input is followed back from
+# TRACE_START (a register's instance name) at TRACE_TIME (ns)
+sim-four-state-trace:
+	$(SIM_PYTHON) tests/sim/trace_unknown.py --work $(SIM_BUILD)/four_state/netlist \
+		--platform $(FLOW_HOME)/platforms/asap7 --start '$(TRACE_START)' --time $(TRACE_TIME)
 
 sim-scan-shift:
 	$(SIM_PYTHON) tests/sim/run.py scan-shift $(SIM_ARGUMENTS) \

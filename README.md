@@ -42,10 +42,17 @@ Open items:
   was not found. Run 008 paired all 624 copies.
 - Four-state run of the netlist: after reset, `m_axis_tdata` is unknown on 60 of the 64 output
   beats of the final netlist, while the RTL run passes and the two-state gate-level runs from
-  random starts match the model. The netlist of the floorplan database shows the same, so it
-  comes with synthesis of the RTL changes 90e5e9a and 419acae (run 008's netlist passed). The
-  top six to eight bits of the imaginary lane are unknown at the inverse FFT's last stage, and
-  the output's gain restore spreads them over the beat; where they enter was not traced.
+  random starts match the model. `make sim-four-state-trace` follows the unknown back from the
+  inverse FFT's last output register to a flip-flop of the stage 4 delay line that still holds
+  its start value. It enters kept data at a butterfly stage's feedback select. While a stage
+  fills its delay line, the feedback stores the new sample and does not use the delayed one,
+  but synthesis built that select so that a delayed bit reaches the result twice, once
+  inverted, and an OR joins the two (stage 5, feedback bit 27: OA21 with A1 = not a, A2 = a,
+  B = 1). The result is 1 for either value, which a four-state simulation cannot resolve. In
+  the RTL the select discards the unknown, and the inverse FFT's last stage holds no unknown bit
+  after 399 ns. The kept data does not depend on the start state at that cell, but the check
+  judges the netlist and fails. A remedy in the design, not made, is to hold each delay line's output at zero until the line
+  has been filled once after reset.
 - Equivalence with the RTL (`tool:`): the command's RTL comparison does not pair the registers
   that the clone step copies, although its help says that cloned registers are handled. On the
   final netlist 10,970 of 12,137 registers differ. On the database just before the clone step

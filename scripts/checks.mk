@@ -58,6 +58,35 @@ check-rtl-before-clone-selftest:
 		echo "self-test rtl: expected FAIL on registers with exit status 1, got $$status"; exit 1; fi; \
 	echo "self-test rtl: failed on its bad input"
 
+# The command's comparison with the synthesized netlist on the final database with each register
+# copy of the clone step folded into its original, standing in for equiv, which leaves two
+# copies without a partner. scripts/fold_copies.py first checks that every copy takes its
+# original's data inputs; equiv itself proves the clocks and resets of every register, copies
+# included. The items are judged as for the RTL comparison above.
+CHECK_FOLDED ?= $(CHECKS_BUILD)/final_folded.odb
+equiv_items = signoff run $(SIGNOFF_CONFIG) --only equiv -j $(SIGNOFF_JOBS) -D database=$(1) --out $(2) \
+	> $(2).log 2>&1; tail -n 12 $(2).log; $(PYTHON) scripts/check_rtl_items.py $(2)/report.json equiv
+
+.PHONY: check-equiv-folded check-equiv-folded-selftest
+check-equiv-folded:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/fold_copies.py $(CHECK_DATABASE) $(CHECK_FOLDED)
+	$(call equiv_items,$(CHECK_FOLDED),$(CHECKS_BUILD)/equiv_folded)
+
+# the copy check fails with one copy's D on another register's D net, and the comparison fails on
+# the folded placed database with one register's input inverted
+check-equiv-folded-selftest:
+	mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/make_bad_database.py copy $(CHECK_PLACED) $(CHECKS_BUILD)/bad_copy.odb
+	@$(call expect_fail,copies,scripts/fold_copies.py $(CHECKS_BUILD)/bad_copy.odb $(CHECKS_BUILD)/bad_copy_folded.odb)
+	$(CHECK_PYTHON) scripts/make_bad_database.py logic $(CHECK_PLACED) $(CHECKS_BUILD)/bad_logic_placed.odb
+	$(CHECK_PYTHON) scripts/fold_copies.py $(CHECKS_BUILD)/bad_logic_placed.odb $(CHECKS_BUILD)/bad_logic_folded.odb
+	@status=0; { $(call equiv_items,$(CHECKS_BUILD)/bad_logic_folded.odb,$(CHECKS_BUILD)/equiv_bad_logic); } \
+		> $(CHECKS_BUILD)/selftest_equiv.log 2>&1 || status=$$?; cat $(CHECKS_BUILD)/selftest_equiv.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL equiv items:.*registers" $(CHECKS_BUILD)/selftest_equiv.log; then \
+		echo "self-test equiv: expected FAIL on registers with exit status 1, got $$status"; exit 1; fi; \
+	echo "self-test equiv: failed on its bad input"
+
 # Each check must fail on its bad input with exit status 1 and a FAIL line. Status 2 means
 # that the check could not run, which does not count.
 expect_fail = mkdir -p $(CHECKS_BUILD); status=0; \

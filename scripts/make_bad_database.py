@@ -117,9 +117,27 @@ def inverted_input(database, block):
     print(f"D of {flop.getName()} inverted")
 
 
+# give one register copy of the clone step another register's D net
+def rewired_copy(block):
+    copy = next((inst for inst in block.getInsts() if re.search(r"_clone\d+(\$|$)", inst.getName())
+                 and inst.findITerm("D") is not None and inst.findITerm("D").getNet() is not None), None)
+    if copy is None:
+        sys.exit("ERROR: no register copy with a D net")
+    own = copy.findITerm("D").getNet()
+    other = next((inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")
+                  and "_clone" not in inst.getName() and inst.findITerm("D").getNet() is not None
+                  and inst.findITerm("D").getNet().getName() != own.getName()), None)
+    if other is None:
+        sys.exit("ERROR: no other register with a D net")
+    data = copy.findITerm("D")
+    data.disconnect()
+    data.connect(other.findITerm("D").getNet())
+    print(f"D of {copy.getName()} moved to the D net of {other.getName()}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="bad copies of a database")
-    parser.add_argument("kind", choices=["slvt", "loads", "area", "stage", "logic"])
+    parser.add_argument("kind", choices=["slvt", "loads", "area", "stage", "logic", "copy"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--amount", type=float, default=0.0)
@@ -134,6 +152,8 @@ def main():
         more_area(database, block, arguments.amount)
     elif arguments.kind == "logic":
         inverted_input(database, block)
+    elif arguments.kind == "copy":
+        rewired_copy(block)
     else:
         lost_stage(block)
     odb.write_db(database, arguments.target)

@@ -34,8 +34,7 @@ early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_CI_DATABASE)
 
 # the project's own checks of targets that signoff does not measure
-own-checks: check-own-all check-own-selftest sim-four-state sim-scan-shift check-rtl-before-clone check-rtl-before-clone-selftest \
-	check-equiv-folded check-equiv-folded-selftest
+own-checks: check-own-all check-own-selftest sim-four-state sim-scan-shift check-folded check-folded-selftest
 
 # Sign-off: the flow from the RTL to GDS and the views, the command with every check in both
 # modes, then the project's own checks on the final database and netlist, timed on the

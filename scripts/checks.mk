@@ -32,60 +32,44 @@ check-utilization:
 
 check-own-all: check-clock check-vt check-stages check-fanout check-utilization
 
-# The sign-off command's RTL comparison on the database just before the clone step after global
-# placement. It stands in for the comparison of the final netlist, which does not pair the
-# registers that the clone step adds (equiv compares the final netlist with the synthesized one).
-# Nothing fails under the rtl pending row on this database, which the command reports as a
-# failed item unless the row's reason starts with tool: (then as a note), so
-# scripts/check_rtl_items.py judges the comparison's own items from the report and sets only
+# The sign-off command's two comparisons, with the RTL and with the synthesized netlist, on the
+# final database with each register copy of the clone step folded into its original. They stand
+# in for rtl and equiv on the final netlist, which leave copies without a partner (rtl nearly all
+# of them, equiv two). scripts/fold_copies.py first checks that every copy takes its original's
+# data inputs and clock. Nothing fails under a pending row on the folded database, which the
+# command reports as a failed item unless the row's reason starts with tool: (then as a note),
+# so scripts/check_rtl_items.py judges each comparison's own items from the report and sets only
 # that one aside.
-CHECK_BEFORE_CLONE ?= $(FLOW_RESULTS)/3_1_place_gp_skip_io.odb
-rtl_items = signoff run $(SIGNOFF_CONFIG) --only rtl -j $(SIGNOFF_JOBS) -D database=$(1) --out $(2) \
-	> $(2).log 2>&1; tail -n 12 $(2).log; $(PYTHON) scripts/check_rtl_items.py $(2)/report.json
-
-.PHONY: check-rtl-before-clone check-rtl-before-clone-selftest
-check-rtl-before-clone:
-	mkdir -p $(CHECKS_BUILD)
-	$(call rtl_items,$(CHECK_BEFORE_CLONE),$(CHECKS_BUILD)/rtl_before_clone)
-
-# the same comparison fails on that database with one register's input inverted
-check-rtl-before-clone-selftest:
-	mkdir -p $(CHECKS_BUILD)
-	$(CHECK_PYTHON) scripts/make_bad_database.py logic $(CHECK_BEFORE_CLONE) $(CHECKS_BUILD)/bad_logic.odb
-	@status=0; { $(call rtl_items,$(CHECKS_BUILD)/bad_logic.odb,$(CHECKS_BUILD)/rtl_bad_logic); } \
-		> $(CHECKS_BUILD)/selftest_rtl.log 2>&1 || status=$$?; cat $(CHECKS_BUILD)/selftest_rtl.log; \
-	if [ $$status -ne 1 ] || ! grep -q "^FAIL rtl items:.*registers" $(CHECKS_BUILD)/selftest_rtl.log; then \
-		echo "self-test rtl: expected FAIL on registers with exit status 1, got $$status"; exit 1; fi; \
-	echo "self-test rtl: failed on its bad input"
-
-# The command's comparison with the synthesized netlist on the final database with each register
-# copy of the clone step folded into its original, standing in for equiv, which leaves two
-# copies without a partner. scripts/fold_copies.py first checks that every copy takes its
-# original's data inputs; equiv itself proves the clocks and resets of every register, copies
-# included. The items are judged as for the RTL comparison above.
 CHECK_FOLDED ?= $(CHECKS_BUILD)/final_folded.odb
-equiv_items = signoff run $(SIGNOFF_CONFIG) --only equiv -j $(SIGNOFF_JOBS) -D database=$(1) --out $(2) \
-	> $(2).log 2>&1; tail -n 12 $(2).log; $(PYTHON) scripts/check_rtl_items.py $(2)/report.json equiv
+compare_items = signoff run $(SIGNOFF_CONFIG) --only $(1) -j $(SIGNOFF_JOBS) -D database=$(2) --out $(3) \
+	> $(3).log 2>&1; tail -n 12 $(3).log; $(PYTHON) scripts/check_rtl_items.py $(3)/report.json $(1)
 
-.PHONY: check-equiv-folded check-equiv-folded-selftest
-check-equiv-folded:
+# a comparison that must fail on a bad database with FAIL on its registers and exit status 1
+compare_fails = status=0; { $(call compare_items,$(1),$(2),$(3)); } > $(3)_selftest.log 2>&1 || status=$$?; \
+	cat $(3)_selftest.log; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL $(1) items:.*registers" $(3)_selftest.log; then \
+		echo "self-test $(1): expected FAIL on registers with exit status 1, got $$status"; exit 1; fi; \
+	echo "self-test $(1): failed on its bad input"
+
+.PHONY: check-folded check-folded-selftest
+check-folded:
 	mkdir -p $(CHECKS_BUILD)
 	$(CHECK_PYTHON) scripts/fold_copies.py $(CHECK_DATABASE) $(CHECK_FOLDED)
-	$(call equiv_items,$(CHECK_FOLDED),$(CHECKS_BUILD)/equiv_folded)
+	status=0; \
+	$(call compare_items,rtl,$(CHECK_FOLDED),$(CHECKS_BUILD)/rtl_folded) || status=1; \
+	$(call compare_items,equiv,$(CHECK_FOLDED),$(CHECKS_BUILD)/equiv_folded) || status=1; \
+	exit $$status
 
-# the copy check fails with one copy's D on another register's D net, and the comparison fails on
-# the folded placed database with one register's input inverted
-check-equiv-folded-selftest:
+# The copy check fails with one copy's D on another register's D net, and both comparisons fail
+# on the folded placed database with one register's input inverted.
+check-folded-selftest:
 	mkdir -p $(CHECKS_BUILD)
 	$(CHECK_PYTHON) scripts/make_bad_database.py copy $(CHECK_PLACED) $(CHECKS_BUILD)/bad_copy.odb
 	@$(call expect_fail,copies,scripts/fold_copies.py $(CHECKS_BUILD)/bad_copy.odb $(CHECKS_BUILD)/bad_copy_folded.odb)
 	$(CHECK_PYTHON) scripts/make_bad_database.py logic $(CHECK_PLACED) $(CHECKS_BUILD)/bad_logic_placed.odb
 	$(CHECK_PYTHON) scripts/fold_copies.py $(CHECKS_BUILD)/bad_logic_placed.odb $(CHECKS_BUILD)/bad_logic_folded.odb
-	@status=0; { $(call equiv_items,$(CHECKS_BUILD)/bad_logic_folded.odb,$(CHECKS_BUILD)/equiv_bad_logic); } \
-		> $(CHECKS_BUILD)/selftest_equiv.log 2>&1 || status=$$?; cat $(CHECKS_BUILD)/selftest_equiv.log; \
-	if [ $$status -ne 1 ] || ! grep -q "^FAIL equiv items:.*registers" $(CHECKS_BUILD)/selftest_equiv.log; then \
-		echo "self-test equiv: expected FAIL on registers with exit status 1, got $$status"; exit 1; fi; \
-	echo "self-test equiv: failed on its bad input"
+	@$(call compare_fails,rtl,$(CHECKS_BUILD)/bad_logic_folded.odb,$(CHECKS_BUILD)/rtl_bad_logic)
+	@$(call compare_fails,equiv,$(CHECKS_BUILD)/bad_logic_folded.odb,$(CHECKS_BUILD)/equiv_bad_logic)
 
 # Each check must fail on its bad input with exit status 1 and a FAIL line. Status 2 means
 # that the check could not run, which does not count.

@@ -1,8 +1,8 @@
 include = "signoff/sorong_bst.limits.toml"
 design = "design.json"
 
-# The database is the final one unless -D database=PATH names another: the RTL comparison
-# also runs on the database before the clone step (make check-rtl-before-clone).
+# The database is the final one unless -D database=PATH names another: both comparisons also
+# run on the final database with the clone step's register copies folded (make check-folded).
 [vars]
 database = "build/flow/results/asap7/sorong_bst/base/6_final.odb"
 

@@ -40,11 +40,11 @@ Open items:
   differ. Each copy takes its original's D net, a clock from a copy of the same clock gate and
   SE from the `scan_en` tree, like the other 616, and the command's help says that cloned
   registers are handled, so the pending row starts with `tool:`. The own check `make
-  check-equiv-folded` stands in: it checks that every copy takes its original's data inputs
-  and clock, folds each copy into a buffer from its original, and runs the command's
-  comparison on that database. On run 009's final database it proves all 11,874 registers,
-  69 outputs and 1,082 register-file inputs (86 s); its self-test fails on a copy moved to
-  another register's D net and on one inverted register input. Run 008 paired all 624 copies.
+  check-folded` stands in: it checks that every copy takes its original's data inputs and
+  clock, folds each copy into a buffer from its original, and runs the command's comparison on
+  that database. On run 009's final database it proves all 11,874 registers, 69 outputs and
+  1,082 register-file inputs (86 s). Its self-test fails on a copy moved to another register's
+  D net and, in both comparisons, on one inverted register input. Run 008 paired all 624 copies.
 - Four-state run of the netlist: after reset, `m_axis_tdata` is unknown on 60 of the 64 output
   beats of the final netlist, while the RTL run passes and the two-state gate-level runs from
   random starts match the model. `make sim-four-state-trace` follows the unknown back from the
@@ -60,12 +60,13 @@ Open items:
   has been filled once after reset.
 - Equivalence with the RTL (`tool:`): the command's RTL comparison does not pair the registers
   that the clone step copies, although its help says that cloned registers are handled. On the
-  final netlist 10,970 of 12,137 registers differ. On the database just before the clone step
-  it proves every register, output and register-file input (the own check `make
-  check-rtl-before-clone`, which stands in, passed in this run), and on the database after the
-  step it proves every register again once each copy is replaced by a buffer from its
-  original. The RTL no longer holds registers that synthesis merges or finds constant (commits
-  90e5e9a and 419acae), which left 2,496 registers differing before the clone step in run 008.
+  final netlist 10,970 of 12,137 registers differ (10,978 of 12,145 when signoff 1.6d ran it
+  again on the same database). With each copy folded into a buffer from its original, the
+  same comparison proves every register, output and register-file input of that database in
+  313 s. The own check `make check-folded` stands in for this comparison and for equiv (above):
+  it checks every copy against its original and runs both comparisons on the folded final
+  database. It replaces `make check-rtl-before-clone`, which ran the comparison on the database
+  before the clone step and passed in run 009.
 - Pipeline balance (DR-10): 402.6 ps spread over the specification's ranks against 120 ps,
   after three attempts (`runs/007_release.rst`). The x1 Booth-digit flip-flops of every
   multiplier's first stage and about 120 ps of placement noise limit it.
@@ -127,8 +128,8 @@ locked goal and the core of 198.288 x 123.930 um (24,574 um2) a goal in
 | Power at TT, workload run | none | 106.5 mW | `make signoff`, f75c009 |
 | DRC, LVS | no class beyond a stock block's | pass | `make signoff`, f75c009 |
 | Router rules | no violation | no marker | `make signoff`, f75c009 |
-| Equivalence with synthesis | proved | 84 of 12,508 registers differ behind 2 unpaired register copies (`tool:`); all 11,874 proved with the copies folded | `make signoff`, f75c009, and own check `check-equiv-folded` on its final database |
-| Equivalence with the RTL | proved | 10,970 of 12,137 registers differ on the final netlist (`tool:`); all 11,978 proved before the clone step | `make signoff`, f75c009, and own check `check-rtl-before-clone` |
+| Equivalence with synthesis | proved | 84 of 12,508 registers differ behind 2 unpaired register copies (`tool:`); all 11,874 proved with the copies folded | `make signoff`, f75c009, and own check `check-folded` on its final database |
+| Equivalence with the RTL | proved | 10,970 of 12,137 registers differ on the final netlist (`tool:`); all 11,978 proved with the copies folded | `make signoff`, f75c009, and own check `check-folded` on its final database |
 | Utilization at floorplan | 53% | 52.4% (53.2% placed) | `make signoff`, f75c009, own check |
 | SLVT share | at most 32% | 7.7% | `make signoff`, f75c009, own check |
 | Stage slack spread (DR-10) | within 120 ps | 402.6 ps over ranks, open | `make signoff`, f75c009, own check |
@@ -178,9 +179,9 @@ Other targets: `make` or `make views` (the flow to GDS and the hand-off views in
 GDS, abstract LEF, final netlist, SPEF, SDC, and a Liberty model for each of SS, TT and FF,
 each written in a session with only its corner loaded), `make signoff` (the flow, the views,
 `signoff run signoff/sorong_bst.toml` with every check, then the own checks and simulations on
-the final database, the command's RTL comparison on the database before the clone step
-(`make check-rtl-before-clone`) and its comparison with the synthesized netlist on the final
-database with the register copies folded (`make check-equiv-folded`), each with its self-test; `SIGNOFF_RECORD=1` records the figures
+the final database, and the command's comparisons with the RTL and with the synthesized
+netlist on the final database with the register copies folded (`make check-folded`, with its
+self-test); `SIGNOFF_RECORD=1` records the figures
 in `runs/signoff.csv`),
 `make flow-place` and the other `flow-` stages (each runs again only when the content of its
 inputs changes; `flow-eco` swaps cell flavours on the routed database for the last setup and

@@ -15,7 +15,10 @@ from the ``make signoff`` run of release 1.0 (commit 743b100,
 run of commit 9e3d06f (``runs/008_closure_run.rst``), whose synthesis and
 power grid differ from the release's. Figures marked run 009 come from the
 ``make signoff`` run of commit f75c009 (``runs/009_rtl_comparison_run.rst``),
-whose RTL holds no register that synthesis merges or finds constant. Figures marked run 005 come from the first full
+whose RTL holds no register that synthesis merges or finds constant. Run 011,
+the ``make signoff`` run of commit 459bfe0
+(``runs/011_scan_enable_split_run.rst``), has the same RTL and splits the
+large flip-flop nets of the ``scan_en`` tree. Figures marked run 005 come from the first full
 pass, the ``make signoff`` run of commit d6b3374. Figures marked placed come
 from the placed database of commit 49c523c (the flow's ``flow-place`` stage).
 
@@ -485,24 +488,24 @@ on three items: the static IR drop of 3.70% (VSS) and 3.69% (VDD) at the two
 32x46 register files, one M3 corner-spacing marker that the router's own check
 did not report, and the equivalence of the final netlist with the RTL. The
 closure run of commit 9e3d06f ended with SIGNOFF OPEN: its drop is 2.20% and
-its routing has no marker. Run 009 (commit f75c009) ended with SIGNOFF FAIL, and
-these items are still open for the chip:
+its routing has no marker. Run 011 (commit 459bfe0) ended with SIGNOFF OPEN:
+every check passed except the two comparisons of the final netlist, and these
+items are still open for the chip:
 
-* slew on one ``scan_en`` branch, 101 scan flip-flop SE pins at up to 553 ps
-  against 320 ps in run 009, which a slew repair after the global-route
-  timing repair mends in the flow (not yet through routing),
 * equivalence of the final netlist with the synthesized one, where two of the
-  618 register copies of the clone step get no partner in run 009 and 84
-  registers differ behind them,
-* the four-state run of the netlist, which reads ``m_axis_tdata`` unknown on
-  60 of 64 output beats after reset in run 009 (the RTL run passes),
+  618 register copies of the clone step get no partner in the sign-off
+  command's comparison and 84 registers differ behind them,
 * the equivalence of the final netlist with the RTL, which the sign-off
   command's RTL comparison does not prove because it does not pair the
   register copies that the clone step after global placement makes
-  (10,970 of 12,137 registers differ in run 009). The same comparison proves
-  every register, output and register-file input on the database just before
-  that step,
-* the worst-slack spread over the pipeline stages (402.6 ps in run 009
+  (10,978 of 12,145 registers differ in run 011). With every copy folded into
+  a buffer from its original, the same comparison proves every register,
+  output and register-file input of run 011's final database, and so does the
+  comparison with the synthesized netlist,
+* the four-state run of the netlist, which reads ``m_axis_tdata`` unknown on
+  60 of 64 output beats after reset in run 011 (the RTL run passes, and the
+  two-state runs of the netlist from random starts match the model),
+* the worst-slack spread over the pipeline stages (402.0 ps in run 011
   against 120 ps), which costs no slack at 889 ps but leaves the ranks
   unbalanced,
 * the register files' typical-only timing and empty layout, which the chip

@@ -269,3 +269,33 @@ stage did not produce the figure.
      - none; DRC, LVS and router rules pass
      - 12,443 placed (85,357 cells)
      - 009_rtl_comparison_run.rst
+   * - make signoff, folded comparison run
+     - 65021ff
+     - sign-off, SIGNOFF FAIL (electrical; equiv and rtl open)
+     - +9.4 extracted, SS, func
+     - 0
+     - +11.3 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,444 placed (85,359 cells)
+     - 010_folded_comparison_run.rst
+   * - make signoff, scan-enable split run
+     - 459bfe0
+     - sign-off, SIGNOFF OPEN (equiv and rtl open on ``tool:`` rows)
+     - +9.2 extracted, SS, func
+     - 0
+     - +12.0 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,519 placed (85,880 cells)
+     - 011_scan_enable_split_run.rst
+   * - four-state remedy trial, stopped
+     - adea272 (``runs/patches/four_state_remedy.diff``)
+     - repair after global route, stopped at -104.8 ps
+     - -83.1 after the clock tree, SS
+     - -9,274
+     - \-
+     - \-
+     - \-
+     - 11,763 (74,282 cells)
+     - 012_four_state_remedy_trial.rst

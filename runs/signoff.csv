@@ -1,16 +1,16 @@
 name,figure,value
 sorong_bst,bench_cycles_per_block,128
 sorong_bst,bench_latency_cycles,386
-sorong_bst,cell_area_um2,12442.6
+sorong_bst,cell_area_um2,12519.5
 sorong_bst,core_area_um2,24573.8
 sorong_bst,die_area_um2,25382.7
 sorong_bst,excepted_endpoints,1424
 sorong_bst,exceptions,18
-sorong_bst,hold_slack_ns,0.010929
+sorong_bst,hold_slack_ns,0.012
 sorong_bst,max_delays_ns,10.889
 sorong_bst,period_ns,0.889
-sorong_bst,power_mw,106.529
-sorong_bst,setup_slack_ns,0.00427
+sorong_bst,power_mw,106.54
+sorong_bst,setup_slack_ns,0.009156
 sorong_bst,synth_cells,74681
 sorong_bst,timed_endpoints,51510
-sorong_bst,wire_length_um,336983
+sorong_bst,wire_length_um,340881

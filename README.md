@@ -163,11 +163,10 @@ lock,design,bench,coverage,mutants`, the twelve bench runs from random start sta
 interface-case runs (`make bench-interface`), the flow
 through global placement with its constraint, macro and supply checks, the floorplan and scan
 check with its self-test, and `signoff run --early` on the globally placed database. `.ci/run`
-installs make, Python 3 and NumPy when they are missing. A clean clone of commit 65021ff,
-whose tests are those of 459bfe0, passed `.ci/run` with an empty `HOME` in 48 minutes beside a
-sign-off run on an earlier machine, against the 20-minute aim. On the present machine a clean
-clone of the four-state remedy trial (run 012, the same tests on changed RTL) passed in 25
-minutes beside two flows. The flow through global placement is most of it.
+installs make, Python 3 and NumPy when they are missing. A clean clone of commit ff3cb9d
+passed `.ci/run` with an empty `HOME` in 23 minutes with nothing else running, against the
+20-minute aim (48 minutes for 65021ff beside a sign-off run on an earlier machine). The flow
+through global placement is most of it.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:
 GDS, abstract LEF, final netlist, SPEF, SDC, and a Liberty model for each of SS, TT and FF,

@@ -1,6 +1,7 @@
 {
   "top": "sorong_bst",
   "files": [
+    "rtl/sbst_adder.sv",
     "rtl/sbst_apb_registers.sv",
     "rtl/sbst_assembly.sv",
     "rtl/sbst_axis_input.sv",

@@ -1128,9 +1128,11 @@ sequencer, the valid flags along the pipeline, the output FIFO, the sums, the
 snapshot, a running fit and a pending swap, returns the correction to unity
 taps and clears every count and the latency measurement. Delay lines and
 memories keep their contents, which are ignored because every stream carries
-its valid flag. The core then waits for the next configuration transfer before
-it accepts input, and its first status transfer after the reset carries the
-cleared state.
+its valid flag. Each FFT delay line delivers zero until the first block after
+the reset has reached its end, so that no earlier contents and no start value
+reach a butterfly, and no kept output changes. The core then waits for the
+next configuration transfer before it accepts input, and its first status
+transfer after the reset carries the cleared state.
 
 A reset of the pclk domain alone returns the register file to its defaults and
 the status shadows to zero. The core keeps streaming with the configuration it

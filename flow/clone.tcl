@@ -606,10 +606,19 @@ for {set round 1} {1} {incr round} {
                 }
             }
 
+            # A copy cloned again in a later round finds its first inverter's names taken.
             set suffix [lindex $suffixes $copy]
-            set inverter [odb::dbInst_create $block $master "${register}${suffix}_inverter"]
+            set inverter_name "${register}${suffix}_inverter"
+            set inverted_name "${register}${suffix}_inverted"
+            set number 0
+            while {[$block findInst $inverter_name] ne "NULL" || [$block findNet $inverted_name] ne "NULL"} {
+                incr number
+                set inverter_name "${register}${suffix}_inverter$number"
+                set inverted_name "${register}${suffix}_inverted$number"
+            }
+            set inverter [odb::dbInst_create $block $master $inverter_name]
             [$inverter findITerm A] connect [lindex $qn_nets $copy]
-            set net [odb::dbNet_create $block "${register}${suffix}_inverted"]
+            set net [odb::dbNet_create $block $inverted_name]
             [$inverter findITerm Y] connect $net
             $inverter setLocation {*}$place
             $inverter setPlacementStatus PLACED

@@ -53,6 +53,11 @@ dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
 log_cmd abc {*}$abc_args
+
+# adders, mapped on their own, join the flat netlist
+setattr -mod -unset keep_hierarchy
+flatten -noscopeinfo
+hierarchy -top $::env(DESIGN_NAME)
 splitnets
 opt_clean -purge
 hilomap -singleton \

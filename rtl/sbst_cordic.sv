@@ -114,8 +114,19 @@ module sbst_cordic (
 
     assign x_operand = y_shifted ^ {43{turn_add}};
     assign y_operand = x_shifted ^ {43{~turn_add}};
-    assign x_step = x_add + $signed(x_operand) + $signed({42'd0, turn_add});
-    assign y_step = y_add + $signed(y_operand) + $signed({42'd0, ~turn_add});
+    sbst_adder #(.WIDTH(43)) u_x_adder (
+        .a       (x_add),
+        .b       (x_operand),
+        .carry_in(turn_add),
+        .sum     (x_step)
+    );
+
+    sbst_adder #(.WIDTH(43)) u_y_adder (
+        .a       (y_add),
+        .b       (y_operand),
+        .carry_in(~turn_add),
+        .sum     (y_step)
+    );
 
     always_ff @(posedge clk) begin
         if (enable) begin

@@ -192,7 +192,13 @@ module sbst_cross_spectrum (
         assign head_accumulate[field] = role_accumulate ? ring[1][field][0] : ring[0][field][0];
         assign head_snapshot[field] = role_accumulate ? ring[0][field][0] : ring[1][field][0];
         assign base[field] = pair_fresh ? 41'sd0 : head_accumulate[field];
-        assign total[field] = base_held[field] + 41'(addend_held[field]);
+
+        sbst_adder #(.WIDTH(41)) u_adder (
+            .a       (base_held[field]),
+            .b       (41'(addend_held[field])),
+            .carry_in(1'b0),
+            .sum     (total[field])
+        );
     end
 
     assign snapshot_cross_real = head_snapshot[CROSS_REAL];

@@ -179,6 +179,23 @@ module sbst_sdf_stage #(
     end
   end
 
+  // The delay line delivers zero until sample 0 of the first block after reset reaches its
+  // end, so that no start value and no sample from ahead of that block reaches a butterfly.
+  // The zero enters the line's last register, off the adder paths except at DELAY 1.
+  logic filled;
+
+  if (DELAY == 1) begin : g_fill_now
+    assign filled = aligned || in_first;
+  end else begin : g_fill_flag
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        filled <= 1'b0;
+      end else if (advance && (aligned || in_first) && next_position == 7'(DELAY - 1)) begin
+        filled <= 1'b1;
+      end
+    end
+  end
+
   // delay line
   if (MEMORY == "flops") begin : g_flops
     logic [31:0] line [DELAY];
@@ -188,6 +205,9 @@ module sbst_sdf_stage #(
         line[0] <= feedback;
         for (int index = 1; index < DELAY; index++) begin
           line[index] <= line[index-1];
+        end
+        if (!filled) begin
+          line[DELAY-1] <= '0;
         end
       end
     end
@@ -217,7 +237,7 @@ module sbst_sdf_stage #(
     always_ff @(posedge clk) begin
       if (advance) begin
         write_data <= feedback;
-        read_data_q <= read_data;
+        read_data_q <= filled ? read_data : '0;
       end
     end
 

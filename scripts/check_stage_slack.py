@@ -17,7 +17,7 @@ SCOPE = r"(g_\w+\.)?"
 BUTTERFLY = [
     ("data", 0, r"out_data"),
     ("delay", 0, SCOPE + r"(line|write_data|write_address|read_address|read_data_q|delayed)"),
-    ("flag", 0, r"out_first|out_tag|tag_hold|aligned"),
+    ("flag", 0, r"out_first|out_tag|tag_hold|aligned|filled"),
     ("select", -1, r"position|select_pair(_plain|_rotated)?"),
     ("select", -1, r"(real|imag)_(output|feedback)_(plus|minus)"),
 ]

@@ -10,17 +10,15 @@ is not signed off, and the items that are still open are listed at the end of
 this document.
 
 Every figure below names the run that made it. Figures marked release come
-from the ``make signoff`` run of release 1.0 (commit 743b100,
-``runs/007_release.rst``). Figures marked closure come from the ``make signoff``
-run of commit 9e3d06f (``runs/008_closure_run.rst``), whose synthesis and
-power grid differ from the release's. Figures marked run 009 come from the
-``make signoff`` run of commit f75c009 (``runs/009_rtl_comparison_run.rst``),
-whose RTL holds no register that synthesis merges or finds constant. Run 011,
-the ``make signoff`` run of commit 459bfe0
-(``runs/011_scan_enable_split_run.rst``), has the same RTL and splits the
-large flip-flop nets of the ``scan_en`` tree. Figures marked run 005 come from the first full
-pass, the ``make signoff`` run of commit d6b3374. Figures marked placed come
-from the placed database of commit 49c523c (the flow's ``flow-place`` stage).
+from the ``make signoff`` run of release 1.0 (commit 12dceb8,
+``runs/013_four_state_remedy_run.rst``), whose flow ran from a clean clone of
+22f0409. Figures marked run 007 come from the ``make signoff`` run of commit
+743b100 (``runs/007_release.rst``), an earlier release record that release 1.0
+supersedes. Figures marked closure come from the ``make signoff`` run of commit
+9e3d06f (``runs/008_closure_run.rst``), and figures marked run 005 from the
+first full pass, the ``make signoff`` run of commit d6b3374. Figures marked
+placed come from the placed database of commit 49c523c (the flow's
+``flow-place`` stage).
 
 
 Outline and pins
@@ -105,9 +103,9 @@ Clock entry and the block's clock tree
 where the chip's clock spine ends. The block's tree starts at the pin. Since
 commit 150076d, which came after run 005, a BUFx16f buffer (``clkbuf_entry``)
 stands 1 um north of the pin. Since commit 8a3a468 it drives a scripted trunk
-to a buffer at the register centroid, 4 branches and 30 taps in the release,
-below which the tree builder grows the region trees under the 188 region
-copies of the clock gates. The register
+to a buffer at the register centroid, with 27 taps over 16 regions in the
+release, below which the tree builder grows the region trees under the 167
+region copies of the clock gates. The register
 files are clocked from buffers of their own next to their pins.
 
 The spine must end at this pin, and the chip must not drive ``clk_core`` at any
@@ -130,27 +128,27 @@ port registers within 5% of the period (44.5 ps) of it.
      - Run
    * - Insertion delay, latest register, extracted parasitics
      - 350 ps
-     - 290.8 ps (405.1 ps in run 005)
+     - 299.1 ps (405.1 ps in run 005)
      - release
    * - Mean register arrival, extracted parasitics
      -
-     - 255.2 ps (205.3 ps at TT, 179.2 ps at FF)
+     - 259.0 ps (208.7 ps at TT, 182.4 ps at FF)
      - release
    * - Skew, latest minus earliest register
      - 80 ps
-     - 33.2 ps (61.3 ps in run 005)
+     - 39.8 ps (61.3 ps in run 005)
      - release
    * - Port registers from the mean arrival
      - 44.5 ps
-     - 9.5 ps
+     - 12.8 ps
      - release
    * - Clock slew
      -
-     - 28.6 ps
+     - 36.3 ps at TT
      - release
 
 ``pclk`` enters at x = 52.428 um on the south edge, at the west end of the APB
-group. Its tree serves the 549 registers of the pclk domain (release) near
+group. Its tree serves the 547 registers of the pclk domain (release) near
 that group, and the specification sets no target for it. pclk is asynchronous
 to clk_core. When the chip derives pclk by division, the divided clock itself
 must reach this pin, because the APB budgets are taken against it.
@@ -332,6 +330,9 @@ every register. The register files are not on the chains.
      - placed, traced from ``scan_in`` to ``scan_out``
    * - 0 to 6 (clk_core), 7 (pclk)
      - 1,709 each, and 549
+     - run 007, final netlist, traced and shifted by the scan shift simulation
+   * - 0 to 6 (clk_core), 7 (pclk)
+     - 1,710 (chains 0, 2 and 4) or 1,711 (chains 1, 3, 5 and 6), and 547
      - release, final netlist, traced and shifted by the scan shift simulation
 
 
@@ -369,30 +370,27 @@ Power and supply
    * - Power at TT in func, activity of the bench's sustained workload run,
        extracted parasitics, register files at 3 mW each
      -
-     - 105.9 mW (103.9 mW in run 005)
+     - 106.9 mW (105.9 mW in run 007, 103.9 mW in run 005)
      - release
    * - Static IR drop on VDD
      - 3%
-     - 3.69% (25.8 mV), open
+     - 2.20% (15.4 mV)
      - release
    * - Static IR drop on VSS
      - 3%
-     - 3.70% (25.9 mV), open
+     - 2.17% (15.2 mV)
      - release
-   * - Static IR drop on VDD and VSS
-     - 3%
-     - 2.20% (15.4 mV) and 2.17% (15.2 mV)
-     - closure
 
-In the release the standard cells stay under 8.2 mV on either rail. The drop
-is highest at the two 32x46 register files (25.9 mV and 22.2 mV), each of
-which takes its 3 mW through its own supply pins, and the other register files
-read 11 to 17 mV (``doc/images/ir_drop_release.png``, written by ``make ir-picture`` from the
-release run; ``doc/images/ir_drop.png`` is the closure run's).
-The core's M5 and M6 straps now cross the gaps between the register-file
-pairs, which held the worst point in run 005 (47 to 69 mV). In the closure
-run each M6 strap over a register file has an M6 to M8 stack every 1.08 um
-instead of one, and the worst register file reads 15.4 mV.
+The drop is highest at the 32x46 register file of the forward FFT's first
+stage, which takes its 3 mW through its own supply pins
+(``doc/images/ir_drop_run013.png``, written by ``scripts/ir_map.py`` from
+the release run's drop files with the commands of ``make ir-picture``, under
+this file name). The standard cells stay under 9.3 mV on either rail, with
+their worst point near x = 21 um, y = 97 um (a hold buffer). In run 007 the two 32x46 register files read 3.69% and 3.70%
+(``doc/images/ir_drop_release.png``), and the gaps between the register-file
+pairs held the worst point in run 005 (47 to 69 mV). Since the closure run the
+core's M5 and M6 straps cross those gaps, and each M6 strap over a register
+file has an M6 to M8 stack every 1.08 um instead of one.
 
 VDD and VSS are pins along every M9 strap. The abstract LEF gives no M8 pin
 and blocks M1 to M8 over the whole outline, because the block's M8 straps
@@ -422,13 +420,14 @@ wrapper that instantiates the block, and the SPEF and SDC in OpenSTA on the
 netlist. It also compares each Liberty's port setup, hold and clock-to-output
 figures with the block's own timing at the same corner. In the release every
 read-back passed (``views-check: PASS, 0 problems``), and at SS the Liberty's
-setup and hold figures were 26 to 56 ps and its output arrivals 50 to 63 ps
+setup and hold figures were 21 to 67 ps and its output arrivals 49 to 68 ps
 optimistic against the block's own timing, because it leaves out the clock
 uncertainty, the 5% derates and the port drivers. The reset inputs, which the
-SDC times with set_max_delay, read 112 and 248 ps optimistic, because the
-model ignores the clock latency on those arcs. It holds only the latest clock-to-output, so
-its output hold arrivals are 8 to 11 ps late, and the chip must time the block
-with propagated clocks.
+SDC times with set_max_delay, read 115 and 255 ps optimistic, because the
+model ignores the clock latency on those arcs. It holds only the latest
+clock-to-output, so the hold arrivals of the clk_core outputs are 6 to 18 ps
+late at SS (8 to 13 ps at FF), and the chip must time the block with
+propagated clocks.
 
 .. list-table::
    :header-rows: 1
@@ -483,30 +482,26 @@ with propagated clocks.
 Open items
 ==========
 
-Release 1.0 is not signed off. Its ``make signoff`` run ended with SIGNOFF FAIL
-on three items: the static IR drop of 3.70% (VSS) and 3.69% (VDD) at the two
-32x46 register files, one M3 corner-spacing marker that the router's own check
-did not report, and the equivalence of the final netlist with the RTL. The
-closure run of commit 9e3d06f ended with SIGNOFF OPEN: its drop is 2.20% and
-its routing has no marker. Run 011 (commit 459bfe0) ended with SIGNOFF OPEN:
+Release 1.0 is not signed off. Its ``make signoff`` run ended with SIGNOFF OPEN:
 every check passed except the two comparisons of the final netlist, and these
 items are still open for the chip:
 
-* equivalence of the final netlist with the synthesized one, where two of the
-  618 register copies of the clone step get no partner in the sign-off
-  command's comparison and 84 registers differ behind them,
+* equivalence of the final netlist with the synthesized one, where one of the
+  636 register copies of the clone step gets no partner in the sign-off
+  command's comparison and 66 registers differ behind it,
 * the equivalence of the final netlist with the RTL, which the sign-off
   command's RTL comparison does not prove because it does not pair the
   register copies that the clone step after global placement makes
-  (10,978 of 12,145 registers differ in run 011). With every copy folded into
-  a buffer from its original, the same comparison proves every register,
-  output and register-file input of run 011's final database, and so does the
-  comparison with the synthesized netlist,
-* the four-state run of the netlist, which reads ``m_axis_tdata`` unknown on
-  60 of 64 output beats after reset in run 011 (the RTL run passes, and the
-  two-state runs of the netlist from random starts match the model),
-* the worst-slack spread over the pipeline stages (402.0 ps in run 011
-  against 120 ps), which costs no slack at 889 ps but leaves the ranks
-  unbalanced,
+  (11,189 of 12,131 registers differ). With every copy folded into a buffer
+  from its original, the same comparison proves every register, output and
+  register-file input of the final database, and so does the comparison with
+  the synthesized netlist,
+* the worst-slack spread over the pipeline stages (449.9 ps against 120 ps),
+  which costs no slack at 889 ps but leaves the ranks unbalanced,
 * the register files' typical-only timing and empty layout, which the chip
   inherits.
+
+The four-state run of the netlist, which read ``m_axis_tdata`` unknown on 60 of
+64 output beats after reset in runs 009 to 011, passes in the release, since
+each FFT delay line delivers zero until the first block after reset has
+filled it.

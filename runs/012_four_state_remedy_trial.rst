@@ -85,3 +85,6 @@ The remedy therefore stays off ``main``. Before it can go in, ``u_cross_spectrum
 ``u_fit`` need margin that does not depend on one mapping, so that the design closes with
 either netlist. Neither the detailed route nor sign-off ran for adea272, so its gate-level
 runs, comparisons and the folded check on it are not known.
+
+Run 013 (``runs/013_four_state_remedy_run.rst``) takes the remedy into the design at commit
+22f0409, with the cross-spectrum and CORDIC adders mapped as modules of their own.

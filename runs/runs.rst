@@ -299,3 +299,13 @@ stage did not produce the figure.
      - \-
      - 11,763 (74,282 cells)
      - 012_four_state_remedy_trial.rst
+   * - make signoff, four-state remedy run, release 1.0
+     - 22f0409, then 12dceb8
+     - sign-off, SIGNOFF OPEN (equiv and rtl open on ``tool:`` rows)
+     - +13.6 extracted, SS, func
+     - 0
+     - +9.8 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,548 placed (85,875 cells)
+     - 013_four_state_remedy_run.rst

@@ -159,9 +159,9 @@ lock,design,bench,coverage,mutants`, the twelve bench runs from random start sta
 interface-case runs (`make bench-interface`), the flow
 through global placement with its constraint, macro and supply checks, the floorplan and scan
 check with its self-test, and `signoff run --early` on the globally placed database. `.ci/run`
-installs make, Python 3 and NumPy when they are missing. A clean clone of commit 22f0409
-passed `.ci/run` with an empty `HOME` in 23 minutes (1,381 s) beside a sign-off run, and one of
-ff3cb9d in 23 minutes (1,382 s) with nothing else running, against the 20-minute aim. The flow
+installs make, Python 3 and NumPy when they are missing. A clean clone of commit 6a06c8a
+passed `.ci/run` with an empty `HOME` in 16 minutes (939 s) with nothing else running, within
+the 20-minute aim, and one of 22f0409 in 23 minutes (1,381 s) beside a sign-off run. The flow
 through global placement is most of it.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:

@@ -812,8 +812,8 @@ Figures from runs
      - Measured
    * - Cells after synthesis
      - 50,000
-     - 73,892, of which 68,793 logic cells (synthesis in the make signoff run
-       of commit d6b3374)
+     - 74,459, of which 68,807 logic cells (synthesis in the make signoff run
+       of commit 12dceb8, release 1.0)
    * - Core outline
      - 167 um x 104 um
      - 198.288 um x 123.930 um (24,574 um2) in a die of 200.448 um x
@@ -821,7 +821,7 @@ Figures from runs
        RTL freeze
    * - Latency constant (LATENCY)
      - 388 cycles
-     - 387 cycles (bench workload run, same run)
+     - 386 cycles (bench workload run, same run)
    * - Cycles per block, workload run
      - 128
      - 128 (bench workload run, same run)

@@ -116,7 +116,7 @@ die of 200.448 x 126.630 um (25,383 um2) is a locked goal and the core of 198.28
 | Electrical (slew, capacitance) | no violation | pass, worst slew 295.8 ps at FF | `make signoff`, 12dceb8 |
 | Power at TT, workload run | none | 106.9 mW | `make signoff`, 12dceb8 |
 | DRC, LVS | no class beyond a stock block's | pass | `make signoff`, 12dceb8 |
-| `make signoff`, 12dceb8outer rules | no violation | no marker | `make signoff`, 12dceb8 |
+| Router rules | no violation | no marker | `make signoff`, 12dceb8 |
 | Equivalence with synthesis | proved | 66 of 12,538 registers differ behind 1 unpaired register copy (`tool:`, open); all 11,885 proved with the copies folded | `make signoff`, 12dceb8, and own check `check-folded` on its final database |
 | Equivalence with the RTL | proved | 11,189 of 12,131 registers differ on the final netlist (`tool:`, open); all 11,989 proved with the copies folded | `make signoff`, 12dceb8, and own check `check-folded` on its final database |
 | Utilization at floorplan | 53% | 52.4% (53.2% placed) | `make signoff`, 12dceb8, own check |

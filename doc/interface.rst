@@ -160,10 +160,10 @@ so a full buffer of one band stops the other band too.
 The source must keep the numbers of samples sent on the two bands within 31 of
 each other at every moment. Within that rule any interleave is allowed, from
 strict alternation to bursts of 31 samples of one band. A source that leads by
-more can stop the stream permanently. To sustain the output rate the source
-delivers 32 samples of each band in every 128 cycles on average. When it falls
-behind, bubble pairs are issued, no output is produced for them, and nothing
-else changes.
+more can stop the stream (see Lead beyond the rule). To sustain the output rate
+the source delivers 32 samples of each band in every 128 cycles on average.
+When it falls behind, bubble pairs are issued, no output is produced for them,
+and nothing else changes.
 
 A record of L\ :sub:`b` samples per band, read with offsets off\ :sub:`b`
 that stay constant, gives P valid pairs and 64 P output samples, with
@@ -171,6 +171,61 @@ P = floor((S - 64)/32) + 1 where S is the smaller of L\ :sub:`lower` + off\
 :sub:`lower` and L\ :sub:`upper` + off\ :sub:`upper`, and P = 0 when S is
 below 64. Samples after the last complete window are dropped at the record
 start.
+
+Lead beyond the rule
+--------------------
+
+While pair n of a record waits, each buffer holds its band's samples from
+32n - 31 on, or from sample 0 while pair 0 waits. When the beat that brings a
+band to 127 held samples is accepted, ``s_axis_tready`` stays high until the
+next edge, which can still accept one beat of either band, and is low from then
+on until the read of a pair frees entries. If one band then holds 127 or 128
+samples and the other band still lacks a sample of the window of pair n, no
+pair can start and no entry is freed, so the stream stops. That takes a lead
+of at least 33 + off samples while pair 1 or a later pair waits, and 64 + off
+samples while pair 0 waits, where off is the lagging band's offset. A source
+that never leads by more than 32 samples therefore never stops the stream, and
+the rule above keeps one sample in hand. A larger lead stops it only when the
+lagging band's window is still short as the leading buffer fills, so the same
+source can pass or stop depending on its timing.
+
+Once the stream has stopped, it shows as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Seen at
+     - Outcome
+   * - s_axis
+     - ``s_axis_tready`` stays low, and a beat offered waits with
+       ``s_axis_tvalid`` high. The beats already accepted stay in the
+       buffers.
+   * - m_axis
+     - The blocks of the pairs started before the stop leave as usual, 64
+       samples for each pair, and ``m_axis_tvalid`` then stays low.
+   * - PAIR_COUNT
+     - Holds the number of valid pairs started.
+   * - BUBBLE_COUNT
+     - Rises by one at every slot start, which is every 128 advancing
+       cycles.
+   * - STATUS, FIT_COUNT, LATENCY, ACTIVE_CONFIG and the fit registers
+     - Change only as they would during any run of bubble pairs. A fit
+       already running completes and is counted, and a pending swap waits for
+       its pair. LATENCY_VALID stays 0 if no valid pair has started since the
+       core reset.
+
+No status bit reports the stop. Software can see it only as PAIR_COUNT
+standing still while BUBBLE_COUNT rises and the source has beats to send.
+
+The stop lasts until a record start or a core reset. Because no valid pair can
+start, a record start empties both buffers at the first slot start after the
+core takes it (see Record start), the samples of the unfinished windows are
+dropped, and ``s_axis_tready`` returns. A beat left waiting at the port is then
+accepted as sample 0 of its band in the new record, because AXI4-Stream does
+not let the source withdraw it. A core reset empties the buffers as given under
+Core reset alone, and the stream starts again from sample 0 of both bands with
+the configuration held in the register file.
 
 
 Stream output
@@ -591,8 +646,7 @@ seeds. Besides the twelve runs of the sign-off bench, the testbench has one run
 for each case that those leave open, named in the rows below and run on the RTL
 by ``make bench-interface``. Where the order is free, such a run accepts the
 model's output for every outcome that the pair counts it reads allow, and for no
-other. The one case that no run can check is given under Case without a bench
-run.
+other. Every case in the tables has a bench run.
 
 Configuration and the pairs
 ---------------------------
@@ -800,9 +854,17 @@ Streams and stalls
      - They always use different buffers, which alternate at every pair.
      - workload (valid pairs back to back)
    * - Lead of one band over the other
-     - Allowed up to 31 samples. Beyond that the stream can stop for good,
-       and the block does not detect it.
-     - offset31 (31-sample bursts); beyond the rule none (C-12)
+     - Allowed up to 31 samples. Beyond that the stream can stop until a
+       record start or a core reset, as given under Lead beyond the rule, and
+       no status bit reports it.
+     - offset31 (31-sample bursts), lead_beyond (the upper band 35 samples
+       ahead with the lower offset at 2 while pair 6 waits, ended by a record
+       start, then the lower band 33 ahead while the record's pair 5 waits,
+       ended by a core reset; at each stop the waiting beat is offered for
+       1,000 pclk cycles, ``s_axis_tready`` must fall at the second edge after
+       the last beat, and the ports, PAIR_COUNT, the rise of BUBBLE_COUNT,
+       STATUS, FIT_COUNT, LATENCY, ACTIVE_CONFIG and the fit registers are
+       checked, and each following record is compared with the model)
 
 Resets and handshakes
 ---------------------
@@ -848,21 +910,3 @@ Resets and handshakes
      - See Core reset alone.
      - record_core_reset (the new record starts from sample 0 and
        RECORD_PENDING returns to 0)
-
-Case without a bench run
-------------------------
-
-Every case in the tables above has a bench run except the one below, whose
-outcome the source rule leaves unspecified.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 30 62
-
-   * - Case
-     - Requests
-     - Reason
-   * - C-12
-     - Lead of more than 31 samples
-     - The outcome outside the source rule is not specified, so no run can
-       check it.

@@ -525,8 +525,9 @@ needs the other band up to sample 32n + 95 when that band's offset is 0, so the
 stall clears as long as the other band trails by no more than 32 samples. The
 source must therefore keep the counts of samples sent on the two bands within
 31 of each other at every moment. That figure is the largest read offset and
-lies one sample inside the limit. A source that breaks the rule can stop the stream for good,
-and the block does not detect it.
+lies one sample inside the limit. A source that breaks the rule can stop the stream until a
+record start or a core reset, and no status bit reports it (interface document, section Lead
+beyond the rule).
 
 Record start
 ------------

@@ -379,8 +379,13 @@ KIND_RECORD_APB_RESET_EARLY = 6
 KIND_RECORD_APB_RESET_LATE = 7
 KIND_RECORD_CORE_RESET = 8
 KIND_REJECTED_WRITE = 9
+KIND_LEAD_RECORD = 10
+KIND_LEAD_CORE_RESET = 11
 
-WAITING_KINDS = (KIND_WRITE, KIND_CHECKPOINT, KIND_RECORD_APB_RESET_EARLY, KIND_REJECTED_WRITE)
+WAITING_KINDS = (KIND_WRITE, KIND_CHECKPOINT, KIND_RECORD_APB_RESET_EARLY, KIND_REJECTED_WRITE, KIND_LEAD_RECORD,
+                 KIND_LEAD_CORE_RESET)
+LEAD_KINDS = (KIND_LEAD_RECORD, KIND_LEAD_CORE_RESET)
+CORE_RESET_KINDS = (KIND_RECORD_CORE_RESET, KIND_LEAD_CORE_RESET)
 OPEN_END = 0xFFFF
 SETTLE_PCLK = 400
 CHOICES_FILE = "choices.hex"
@@ -531,6 +536,13 @@ def drive(case, choice, dropped):
         assert not pending, "%s: a write is due after its stop point" % case.name
         counts.append(core.pair_count)
 
+        # the stream stands at the stop point until the record start or the core reset, and
+        # the event carries the number of output beats that have left by then
+        if event.kind in LEAD_KINDS:
+            core.settle()
+            readings.append(core.readings())
+            event.data = len(earlier_outputs) + len(core.outputs)
+
         if event.kind == KIND_WRITE:
             core.write(event.address, event.data)
             if event.address == model.ADDRESS_CONTROL and event.data & 2:
@@ -543,7 +555,7 @@ def drive(case, choice, dropped):
             assert core.registers.__dict__ == model.Configuration().__dict__
             if event.kind == KIND_RECORD_APB_RESET_LATE:
                 record_start(event)
-        elif event.kind == KIND_RECORD_CORE_RESET:
+        elif event.kind in CORE_RESET_KINDS:
             earlier_outputs = core.outputs
             record_outputs = len(earlier_outputs)
             registers = core.registers
@@ -551,7 +563,7 @@ def drive(case, choice, dropped):
             core = InterfaceCore(case.lower[epoch[0]:], case.upper[epoch[1]:], dropped)
             core.registers = registers.copy()
             core.config = registers.copy()
-        elif event.kind in (KIND_RECORD_TWICE, KIND_RECORD_WRITE):
+        elif event.kind in (KIND_RECORD_TWICE, KIND_RECORD_WRITE, KIND_LEAD_RECORD):
             # a value that arrives after the emptying slot start must give the same record
             if event.kind == KIND_RECORD_WRITE and last == OPEN_END:
                 assert core.pair_count == boundary, "%s: the written value completes another pair" % case.name
@@ -646,7 +658,7 @@ def build_interface(case):
     outputs = [sample for block in blocks for sample in block]
     record_outputs = reference[4]
     meta = [len(case.lower), len(case.upper), len(outputs)]
-    core_reset = [e for e in case.events if e.kind == KIND_RECORD_CORE_RESET]
+    core_reset = [e for e in case.events if e.kind in CORE_RESET_KINDS]
     if core_reset:
         meta += [core_reset[0].lower_sent, core_reset[0].upper_sent, record_outputs]
     else:
@@ -863,9 +875,47 @@ def offset_range():
     return case
 
 
+def stall_point(base, pairs, leading, offset):
+    """Counts at which the leading band holds 127 samples while the other band, read with offset,
+    lacks the last sample of the window of pair `pairs` of the record that starts at base."""
+    assert pairs >= 1
+    full = model.HOP * (pairs - 1) + model.BUFFER_ENTRIES
+    short = model.HOP * pairs - offset + model.FORWARD_POINTS - 1
+    counts = (full, short) if leading == 0 else (short, full)
+    return base[0] + counts[0], base[1] + counts[1]
+
+
+def lead_beyond():
+    case = InterfaceCase("lead_beyond", 125, {"pairs": 20, "fits": fits_of([15]), "taps_valid": 0})
+    case.write(model.ADDRESS_OFFSET_LOWER, 2)
+    case.write(model.ADDRESS_POWER_THRESHOLD, 16)
+    lower_path = signals.Path(1.0, 0, delay(-2.1))
+
+    # record A: the upper band 35 samples ahead while pair 6 waits, ended by a record start
+    lower_stop, upper_stop = stall_point((0, 0), 6, 1, 2)
+    components = scene(case.generator)
+    upper_path = signals.Path(0.97, degrees(25), delay(0.3))
+    case.append(*bands(components, lower_stop, lower_path, upper_path, upper_stop))
+    case.event(KIND_LEAD_RECORD)
+
+    # record B: the lower band 33 samples ahead while its pair 5 waits, ended by a core reset
+    lower_stop, upper_stop = stall_point((len(case.lower), len(case.upper)), 5, 0, 0)
+    components = scene(case.generator)
+    upper_path = signals.Path(1.03, degrees(-60), delay(-0.2))
+    case.append(*bands(components, lower_stop - len(case.lower), lower_path, upper_path,
+                       upper_stop - len(case.upper)))
+    case.event(KIND_LEAD_CORE_RESET)
+
+    # record C after the reset, with the lower offset sent to the core again
+    components = scene(case.generator)
+    upper_path = signals.Path(0.95, degrees(40), delay(0.15))
+    case.append(*bands(components, samples_for(20) + 5, lower_path, upper_path))
+    return case
+
+
 INTERFACE_BUILDERS = (offset_stream, length_change, fit_pause, offset_pair, threshold_edge, record_twice,
                       record_offset, restart_fit, swap_stall, record_apb_reset, record_core_reset,
-                      offset_range)
+                      offset_range, lead_beyond)
 
 
 def generate(root, verbose):

@@ -211,6 +211,8 @@ module sorong_bst_tb;
   localparam int KIND_RECORD_APB_RESET_LATE = 7;
   localparam int KIND_RECORD_CORE_RESET = 8;
   localparam int KIND_REJECTED_WRITE = 9;
+  localparam int KIND_LEAD_RECORD = 10;
+  localparam int KIND_LEAD_CORE_RESET = 11;
   localparam int CHOICE_DEPTH = 32768;
   localparam int CHOICE_LIMIT = 128;
   localparam int SLOT_LIMIT = 4;
@@ -264,6 +266,18 @@ module sorong_bst_tb;
   // fit_pause cancel after a core reset
   localparam int CANCEL_LEAD_PAIRS = 2;
   bit cancel_run = 1'b0;
+
+  // lead_beyond stops
+  // Two status reads can differ in age by about 200 ns, under two slots, and each end of the
+  // interval can cut one slot short.
+  localparam int LEAD_WATCH_PCLK = 1000;
+  localparam int LEAD_BUBBLE_MARGIN = 3;
+  int source_lead = SOURCE_LEAD_LIMIT;
+  longint last_beat_cycle = -1;
+  longint ready_high_cycle = -1;
+  bit lead_watch = 1'b0;
+  longint lead_ready_cycles = 0;
+  longint lead_valid_cycles = 0;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
     logic [31:0] value;
@@ -392,7 +406,7 @@ module sorong_bst_tb;
         sink_ready_percent = 75;
       end
       "offset_stream", "length_change", "offset_pair", "threshold_edge", "record_twice", "record_offset",
-      "restart_fit", "record_apb_reset", "record_core_reset", "offset_range": begin
+      "restart_fit", "record_apb_reset", "record_core_reset", "offset_range", "lead_beyond": begin
         interface_run = 1'b1;
       end
       "fit_pause": begin
@@ -540,12 +554,21 @@ module sorong_bst_tb;
 
     if (core_rst_n && s_axis_tready !== 1'b1)
       tready_low_cycles++;
+    if (s_axis_tready === 1'b1)
+      ready_high_cycle = core_cycle;
+    if (lead_watch) begin
+      if (s_axis_tready !== 1'b0)
+        lead_ready_cycles++;
+      if (m_axis_tvalid !== 1'b0)
+        lead_valid_cycles++;
+    end
 
     // source handshake
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
       if (!beat_pending)
         report_error("source bookkeeping lost a beat");
       beat_pending = 1'b0;
+      last_beat_cycle = core_cycle;
       if (beat_band)
         sent_upper++;
       else
@@ -631,11 +654,11 @@ module sorong_bst_tb;
     if (band) begin
       own = sent_upper - base_upper;
       other = sent_lower - base_lower;
-      return sent_upper < limit_upper && own + 1 - other <= SOURCE_LEAD_LIMIT;
+      return sent_upper < limit_upper && own + 1 - other <= source_lead;
     end
     own = sent_lower - base_lower;
     other = sent_upper - base_upper;
-    return sent_lower < limit_lower && own + 1 - other <= SOURCE_LEAD_LIMIT;
+    return sent_lower < limit_lower && own + 1 - other <= source_lead;
   endfunction
 
   task automatic choose_beat();
@@ -1641,6 +1664,94 @@ module sorong_bst_tb;
                              item[31:0], item[43:32], shadow_active_config()));
   endtask
 
+  // The source runs one band ahead to a stop point at which that band holds 127 samples and the
+  // other lacks one sample of the next window, then offers the other band's next beat. The
+  // stream must stand still, with the blocks of the pairs started before it out, until the
+  // record start or the core reset of the event.
+  task automatic lead_stall(input int index, input int kind);
+    logic [95:0] item;
+    int lead;
+    int pairs;
+    int beats;
+    string leading;
+    logic [31:0] bubbles [2];
+    longint read_cycle [2];
+    longint slots;
+    int waited;
+    int errors_before;
+    item = event_list[index];
+    errors_before = error_count;
+    pairs = int'(item[95:80]);
+    beats = int'(item[31:0]);
+    set_stop(index);
+    lead = (limit_lower - base_lower) - (limit_upper - base_upper);
+    leading = lead > 0 ? "lower" : "upper";
+    source_lead = lead > 0 ? lead : -lead;
+    wait_source_idle(index);
+    source_lead = SOURCE_LEAD_LIMIT;
+    wait_pair_count(index, pairs);
+    waited = 0;
+    while (sink_index < beats && waited < 4000) begin
+      @(posedge pclk);
+      waited++;
+    end
+
+    // the beat that fills the leading band is followed by one more cycle of tready
+    if (ready_high_cycle != last_beat_cycle + 1)
+      report_error($sformatf("event %0d: s_axis_tready last high at cycle %0d, the last beat at cycle %0d", index,
+                             ready_high_cycle, last_beat_cycle));
+
+    if (lead > 0)
+      limit_upper++;
+    else
+      limit_lower++;
+    wait (beat_pending);
+    lead_ready_cycles = 0;
+    lead_valid_cycles = 0;
+    lead_watch = 1'b1;
+    apb_read(ADDR_BUBBLE_COUNT, bubbles[0]);
+    read_cycle[0] = core_cycle;
+    wait_pclk(LEAD_WATCH_PCLK);
+    apb_read(ADDR_BUBBLE_COUNT, bubbles[1]);
+    read_cycle[1] = core_cycle;
+    lead_watch = 1'b0;
+
+    if (lead_ready_cycles != 0 || !beat_pending)
+      report_error($sformatf("event %0d: s_axis_tready high in %0d cycles after the stop", index, lead_ready_cycles));
+    if (lead_valid_cycles != 0)
+      report_error($sformatf("event %0d: m_axis_tvalid high in %0d cycles after the stop", index, lead_valid_cycles));
+    if (sink_index != beats)
+      report_error($sformatf("event %0d: %0d output beats at the stop, expected %0d", index, sink_index, beats));
+    slots = (read_cycle[1] - read_cycle[0]) / SLOT_CYCLES;
+    if (longint'(bubbles[1] - bubbles[0]) < slots - LEAD_BUBBLE_MARGIN ||
+        longint'(bubbles[1] - bubbles[0]) > slots + LEAD_BUBBLE_MARGIN)
+      report_error($sformatf("event %0d: BUBBLE_COUNT rose by %0d in %0d slot times", index, bubbles[1] - bubbles[0],
+                             slots));
+    checkpoint_count++;
+    check_readings(checkpoint_count, $sformatf("stop at pair %0d", pairs));
+    read_latency($sformatf("stop at pair %0d", pairs), 1'b1);
+    if (error_count == errors_before)
+      $display("%s: %s band %0d samples ahead stopped the stream at PAIR_COUNT %0d after %0d beats out, s_axis_tready low from the second edge after the last beat, BUBBLE_COUNT up %0d in %0d slot times, then a %0s",
+               test_name, leading, lead > 0 ? lead : -lead, pairs, beats, bubbles[1] - bubbles[0], slots,
+               kind == KIND_LEAD_RECORD ? "record start" : "core reset");
+
+    // the waiting beat becomes sample 0 of its band in the new record
+    if (kind == KIND_LEAD_RECORD) begin
+      set_stop(index);
+      apb_write(ADDR_CONTROL, record_control(), 1'b0);
+      record_bookkeeping();
+      wait_pending_clear(index, 4000);
+      wait_active_config($sformatf("event %0d", index), 4000);
+    end else begin
+      sink_limit = record_a_outputs;
+      source_hold = 1'b1;
+      core_reset_request = 1'b1;
+      wait (core_reset_released);
+      source_hold = 1'b0;
+      wait_active_config($sformatf("event %0d", index), 4000);
+    end
+  endtask
+
   task automatic play_interface_event(input int index);
     int kind;
     kind = int'(event_list[index][47:44]);
@@ -1654,6 +1765,7 @@ module sorong_bst_tb;
       KIND_RECORD_APB_RESET_LATE: record_apb_reset_late(index);
       KIND_RECORD_CORE_RESET: record_core_reset(index);
       KIND_REJECTED_WRITE: rejected_write(index);
+      KIND_LEAD_RECORD, KIND_LEAD_CORE_RESET: lead_stall(index, kind);
       default: report_error($sformatf("event %0d: unknown kind %0d", index, kind));
     endcase
     if (kind != KIND_WRITE)

@@ -12,6 +12,7 @@ SUMMARY = re.compile(r"^(\w+): (\d+) beats taken, stream at (\d+) of (\d+), .*, 
 MATCHED = re.compile(r"^\w+: output and status match (outcome \d+ of \d+)$")
 BOUNDARY = re.compile(r"^\w+: boundary \d+ \((\w+) <= (\d+)\) lies in pairs (-?\d+) to (-?\d+)$")
 HELD = re.compile(r"^\w+: block \d+ held at beat \d+ .* in which pair (\d+) reaches the correction$")
+STOPPED = re.compile(r"^\w+: (\w+) band (\d+) samples ahead stopped the stream at PAIR_COUNT (\d+) .*, then a ([\w ]+)$")
 CANCELLED = re.compile(r"^\w+: FIT_ENABLE low from pair (\d+) after the case's (\d+) beats .* the fit of pair (\d+) was "
                        r"cancelled")
 TROUBLE = re.compile(r"^%Error|Assertion failed|BENCH FAIL", re.M)
@@ -30,6 +31,7 @@ CASES = (
     ("C-9", "swap_stall"),
     ("C-10", "record_apb_reset"),
     ("C-11", "record_core_reset"),
+    ("C-12", "lead_beyond"),
     ("C-13", "offset_range"),
 )
 
@@ -67,6 +69,8 @@ def simulate(program, work, test, seed, timeout):
     if held:
         plural = "s" if len(held) > 1 else ""
         details.append(f"datapath held in the slot{plural} of swap pair{plural} {' and '.join(held)}")
+    for match in filter(None, map(STOPPED.match, lines)):
+        details.append(f"{match[1]} band {match[2]} ahead stopped at pair {match[3]} until a {match[4]}")
     for match in filter(None, map(CANCELLED.match, lines)):
         details.append(f"after {match[2]} beats and a core reset, FIT_ENABLE low at pair {match[1]} cancelled "
                        f"the swap of the fit of pair {match[3]}")

@@ -82,8 +82,10 @@ so.
        ``s_axis_tready`` needs two free entries in both buffers, and the
        source keeps the bands within 31 samples of each other.
      - Bench runs offset31 (31-sample bursts, offset 31 on each band in turn)
-       and workload (strict alternation).
-     - pass: offset31 and workload, no permanent stall
+       and workload (strict alternation); interface run lead_beyond for a
+       source that breaks the rule (the stream stops until a record start or
+       a core reset).
+     - pass: offset31 and workload, no permanent stall; lead_beyond
    * - DR-7
      - serious
      - With a toggle handshake, ``presetn`` alone in mid-traffic returned the

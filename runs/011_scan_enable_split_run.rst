@@ -40,7 +40,8 @@ Flow
      - 618 copies of 280 registers, as before
    * - Clock tree and repair
      - 6
-     - setup -4.3 ps on 4 endpoints after 723 buffers, 4,394 hold buffers, as in run 009
+     - setup -4.3 ps on 4 endpoints after 723 buffers, 4,394 hold buffers by the log, as in run
+       009 (the database holds 6,746: ``runs/014_hold_buffer_trace.rst``)
    * - Global route and repair
      - 19
      - setup -7.9 ps on 7 endpoints on the router's estimate, 249 hold buffers; the hook's

@@ -88,8 +88,10 @@ Flow
      - setup SS +0.9 ps before, +13.6 ps after 13 cells to SLVT; hold FF +9.8 ps in the
        flow's view, so no hold swap
 
-The hold buffers grew by 2,790 against run 011 for about as many endpoints (5,627 against
-5,289 before repair). Their cause was not traced.
+The hold buffers grew by 2,790 against run 011's logged figure for about as many endpoints
+(5,627 against 5,289 before repair). ``runs/014_hold_buffer_trace.rst`` later found that run
+011 had in fact inserted 6,746, so the increase is 438, and traced a third of it to the fill
+flag's register form.
 
 Verdict
 -------

@@ -309,3 +309,13 @@ stage did not produce the figure.
      - none; DRC, LVS and router rules pass
      - 12,548 placed (85,875 cells)
      - 013_four_state_remedy_run.rst
+   * - hold-buffer trace of runs 011 and 013, no flow stage
+     - 459bfe0 and 22f0409 (databases read)
+     - clock tree databases
+     - \-
+     - \-
+     - 5,237 and 5,592 endpoints under 15 ps at FF before repair
+     - \-
+     - \-
+     - \-
+     - 014_hold_buffer_trace.rst

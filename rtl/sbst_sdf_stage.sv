@@ -200,14 +200,22 @@ module sbst_sdf_stage #(
   if (MEMORY == "flops") begin : g_flops
     logic [31:0] line [DELAY];
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        line[0] <= feedback;
-        for (int index = 1; index < DELAY; index++) begin
-          line[index] <= line[index-1];
+    // The last register takes a select on filled, not an override after the shift, because
+    // synthesis maps the override with the reset over the enable and leaves it off the clock gate.
+    if (DELAY == 1) begin : g_single
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          line[0] <= filled ? feedback : '0;
         end
-        if (!filled) begin
-          line[DELAY-1] <= '0;
+      end
+    end else begin : g_shift
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          line[0] <= feedback;
+          for (int index = 1; index < DELAY - 1; index++) begin
+            line[index] <= line[index-1];
+          end
+          line[DELAY-1] <= filled ? line[DELAY-2] : '0;
         end
       end
     end

@@ -2,10 +2,17 @@ source $::env(SCRIPTS_DIR)/synth_preamble.tcl
 read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
-# The keep attribute sits on the register's wire, which does not stop opt_merge from
-# merging equal registers. Copy it onto the flip-flop cells that drive those wires.
 yosys proc
+
+# Register copies. The keep attribute sits on a register's wire, which does not stop
+# opt_merge from merging equal flip-flops, so it is copied onto the flip-flops that drive
+# that wire. A register of several bits stays one cell until the fine mapping splits it, and
+# split bits lose the attribute, so kept registers are split here and each bit is kept. The
+# flip-flop must drive the kept wire itself: a copy is the variable that its always_ff
+# writes, and no assign renames it.
 setattr -set keep 1 a:keep w:* %i {%ci1:+[Q]} t:\$*dff* %i
+simplemap a:keep t:\$*dff* %i
+setattr -set keep 1 a:keep w:* %i {%ci1:+[Q]} t:\$_*DFF* %i
 
 # Register names. Every flip-flop keeps the name that a plain reading of the RTL gives its
 # register, so that the netlist can be compared with the RTL register by register: the

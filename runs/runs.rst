@@ -319,3 +319,13 @@ stage did not produce the figure.
      - \-
      - \-
      - 014_hold_buffer_trace.rst
+   * - register copies declared in the RTL, trial, no clone step
+     - 8d9a3d6 on 59b0811 (``runs/patches/register_copy_trial.diff``)
+     - placement, then rtl and equiv
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 015_register_copy_trial.rst

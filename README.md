@@ -22,7 +22,10 @@ The figures below come from `make signoff` of commit 12dceb8, release 1.0
 its two comparisons of the final netlist, with the RTL and with the synthesized netlist, stay
 open on pending rows that start with `tool:`. The own check `make check-folded`, which stands
 in for both, passed. Of the other own checks only the stage spread failed, and it stands in
-`signoff/pending` after three attempts. Later commits change only documents and run records.
+`signoff/pending` after three attempts. Commits after release 1.0 have not been through a full
+run: they add the interface run of a lead beyond the source rule, write the last register of
+each delay line as a select on its fill flag so that it stays under its clock gate (df1c2a6),
+teach synthesis to keep register copies that the RTL declares, and add run records.
 
 Open items:
 
@@ -42,6 +45,16 @@ Open items:
   final netlist of release 1.0, 11,189 of 12,131 registers and 53 register-file inputs differ.
   With each copy folded into a buffer from its original, the same comparison proves all 11,989
   registers, 69 outputs and 1,082 register-file inputs (`make check-folded`).
+- Register copies declared in the RTL (next release). A trial with four registers copied in
+  the RTL and no clone step (`runs/015_register_copy_trial.rst`) had equiv pass and rtl pair
+  every declared copy, so both comparisons can prove the final netlist once the RTL declares
+  every copy that the clone step makes now (287 registers in release 1.0) from a plan read off
+  a placed database. That plan, the RTL change and the run are not done yet. The trial's rtl
+  also found 32 correction outputs differing behind two multiplier registers that its
+  synthesis removed, which that RTL change has to drop.
+- No status bit reports a stream stopped by a lead of more than 31 samples between the bands
+  (interface document, Lead beyond the rule). Adding one is a functional change and is not
+  made.
 - Pipeline balance (DR-10): 449.9 ps spread over the specification's ranks against 120 ps,
   after three attempts (`runs/007_release.rst`). The x1 Booth-digit flip-flops of every
   multiplier's first stage and about 120 ps of placement noise limit it.
@@ -85,7 +98,10 @@ complex multiplier's second stage takes the carry-save tree's constant bits as c
 (419acae). The four-state remedy adds a fill flag to each FFT stage and puts the
 cross-spectrum and CORDIC adders into a module of their own (22f0409, reasons in
 `runs/012_four_state_remedy_trial.rst` and `runs/013_four_state_remedy_run.rst`); no kept
-output changes. **Latency.** The latency constant is 386 cycles: `FIGURE latency_cycles` and
+output changes. After release 1.0, the last register of each delay line takes a select on the
+fill flag in place of an override (df1c2a6), because the override kept 320 registers off their
+clock gates and added hold buffers (`runs/014_hold_buffer_trace.rst`); the function is the
+same cycle for cycle. **Latency.** The latency constant is 386 cycles: `FIGURE latency_cycles` and
 the LATENCY register read the same value in every bench run on the RTL and in the gate-level
 runs of the final netlist, before and after each reset (`runs/007_release.rst`, and again in
 `runs/008_closure_run.rst`, `runs/009_rtl_comparison_run.rst`,
@@ -99,7 +115,7 @@ die of 200.448 x 126.630 um (25,383 um2) is a locked goal and the core of 198.28
 | Latency (`FIGURE latency_cycles`, LATENCY register) | at most 448 | 386, the same in every run and after each reset, RTL and final netlist (LATENCY 386 in every gate-level run) | `make signoff`, 12dceb8 (bench and gatesim) |
 | Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, 12dceb8 |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, 12dceb8 |
-| Interface cases C-1 to C-13 | all pass | 13 of 13 | `make bench-interface` with C-12 added, on the RTL of 12dceb8 |
+| Interface cases C-1 to C-13 | all pass | 13 of 13 | `make bench-interface`, 1e71f37 (C-12 added; RTL of release 1.0) |
 | Bench from random start states | all pass | 108 of 108 | `.ci/run` (`make bench-random-start`), 22f0409 |
 | Coverage, lines and branches | 90% | 99.2% and 99.0% | `make signoff`, 12dceb8 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make signoff`, 12dceb8 |

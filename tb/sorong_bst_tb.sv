@@ -30,6 +30,7 @@ module sorong_bst_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int APB_RESET_CYCLES = 2;
   localparam int RESET_SETTLE_CYCLES = 5;
+  localparam int FIRST_TRANSFER_PCLK = 3 + 16;
   localparam int STALL_LIMIT_CYCLES = 50000;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real PCLK_START_NS = 3.217;
@@ -184,6 +185,8 @@ module sorong_bst_tb;
   longint release_cycle = 0;
   longint first_valid_cycle = -1;
   longint first_output_cycle = -1;
+  realtime presetn_rise_ns = -1.0;
+  realtime first_ready_ns = -1.0;
 
   // reset choreography
   bit core_reset_request = 1'b0;
@@ -554,6 +557,8 @@ module sorong_bst_tb;
 
     if (core_rst_n && s_axis_tready !== 1'b1)
       tready_low_cycles++;
+    if (core_reset_taken && core_rst_n && s_axis_tready === 1'b1 && first_ready_ns < 0)
+      first_ready_ns = $realtime;
     if (s_axis_tready === 1'b1)
       ready_high_cycle = core_cycle;
     if (lead_watch) begin
@@ -920,6 +925,43 @@ module sorong_bst_tb;
         break;
       end
     end
+  endtask
+
+  // After both resets the core applies only what the register file sends after its hold, so
+  // until then ACTIVE_CONFIG reads 0, never a configuration that was not written.
+  task automatic wait_first_config(input int limit_cycles);
+    logic [31:0] data;
+    int waited;
+    waited = 0;
+    forever begin
+      apb_read(ADDR_ACTIVE_CONFIG, data);
+      if (data == shadow_active_config())
+        break;
+      if (data != 32'h0) begin
+        report_error($sformatf("after reset: ACTIVE_CONFIG reads %08x, expected 0 or %08x", data,
+                               shadow_active_config()));
+        break;
+      end
+      waited += 2;
+      if (waited > limit_cycles) begin
+        report_error($sformatf("after reset: ACTIVE_CONFIG still 0 after %0d pclk cycles", waited));
+        break;
+      end
+    end
+  endtask
+
+  // The pclk domain works from the fourth edge after presetn rises, three periods later at the
+  // earliest, and holds its first transfer for 16 cycles more. The core accepts no beat before
+  // it has applied a transfer.
+  task automatic first_ready_check();
+    realtime earliest;
+    earliest = presetn_rise_ns + FIRST_TRANSFER_PCLK * PCLK_PERIOD_NS;
+    while (first_ready_ns < 0)
+      @(posedge pclk);
+    $display("%s: s_axis_tready first high %0.1f ns after presetn rose", test_name, first_ready_ns - presetn_rise_ns);
+    if (first_ready_ns < earliest)
+      report_error($sformatf("s_axis_tready high %0.1f ns after presetn rose, before any configuration could arrive",
+                             first_ready_ns - presetn_rise_ns));
   endtask
 
   task automatic read_latency(input string what, input bit required);
@@ -1924,6 +1966,7 @@ module sorong_bst_tb;
     // reset release, pclk first, then clk_core
     repeat (8) @(negedge pclk);
     presetn = 1'b1;
+    presetn_rise_ns = $realtime;
     repeat (40) @(negedge clk_core);
     core_rst_n <= 1'b1;
     release_cycle = core_cycle;
@@ -1932,7 +1975,8 @@ module sorong_bst_tb;
     @(posedge pclk);
 
     apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
-    wait_active_config("after reset", 4000);
+    wait_first_config(4000);
+    first_ready_check();
 
     for (int k = 0; k < event_total; k++) begin
       if (interface_run)

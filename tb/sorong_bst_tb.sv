@@ -895,6 +895,19 @@ module sorong_bst_tb;
     shadow_cross_threshold = 32'h0;
   endtask
 
+  // a read that follows a write returns the register as written, unlisted bits 0
+  task automatic expect_written(input logic [11:0] address, input string what);
+    case (address)
+      ADDR_CONTROL: apb_expect(ADDR_CONTROL, 32'hFFFF_FFFF, shadow_control, what);
+      ADDR_OFFSET_LOWER: apb_expect(ADDR_OFFSET_LOWER, 32'hFFFF_FFFF, shadow_offset_lower, what);
+      ADDR_OFFSET_UPPER: apb_expect(ADDR_OFFSET_UPPER, 32'hFFFF_FFFF, shadow_offset_upper, what);
+      ADDR_ACCUM_LENGTH: apb_expect(ADDR_ACCUM_LENGTH, 32'hFFFF_FFFF, shadow_accum_length, what);
+      ADDR_POWER_THRESHOLD: apb_expect(ADDR_POWER_THRESHOLD, 32'hFFFF_FFFF, shadow_power_threshold, what);
+      ADDR_CROSS_THRESHOLD: apb_expect(ADDR_CROSS_THRESHOLD, 32'hFFFF_FFFF, shadow_cross_threshold, what);
+      default: ;
+    endcase
+  endtask
+
   function automatic logic [31:0] shadow_active_config();
     return {3'b000, shadow_control[0], 3'b000, shadow_accum_length[8:0], 3'b000, shadow_offset_upper[4:0],
             3'b000, shadow_offset_lower[4:0]};
@@ -962,6 +975,20 @@ module sorong_bst_tb;
     if (first_ready_ns < earliest)
       report_error($sformatf("s_axis_tready high %0.1f ns after presetn rose, before any configuration could arrive",
                              first_ready_ns - presetn_rise_ns));
+  endtask
+
+  // Reset values, then every threshold bit set and cleared. No accumulation period can end
+  // this early, so no fit uses the patterns.
+  task automatic register_patterns();
+    logic [11:0] addresses [2];
+    check_configuration("reset values");
+    addresses = '{ADDR_POWER_THRESHOLD, ADDR_CROSS_THRESHOLD};
+    foreach (addresses[i]) begin
+      apb_write(addresses[i], 32'hFFFF_FFFF, 1'b0);
+      apb_expect(addresses[i], 32'hFFFF_FFFF, 32'hFFFF_FFFF, "all ones written");
+      apb_write(addresses[i], 32'h0, 1'b0);
+      apb_expect(addresses[i], 32'hFFFF_FFFF, 32'h0, "zero written");
+    end
   endtask
 
   task automatic read_latency(input string what, input bit required);
@@ -1049,6 +1076,7 @@ module sorong_bst_tb;
     refused_before = tready_low_cycles;
     apb_write(address, data, write_is_error(address, data));
     shadow_write(address, data);
+    expect_written(address, $sformatf("event %0d", index));
     if (address == ADDR_CONTROL && data[1]) begin
       base_lower = limit_lower;
       base_upper = limit_upper;
@@ -1977,6 +2005,7 @@ module sorong_bst_tb;
     apb_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     wait_first_config(4000);
     first_ready_check();
+    register_patterns();
 
     for (int k = 0; k < event_total; k++) begin
       if (interface_run)

@@ -133,8 +133,8 @@ def gaps():
 def offset31():
     case = Case("offset31", 105)
     case.policy = "bursts31"
-    # the only K with bit 2 set, and sixteen pairs per record still give no fit
-    case.write(model.ADDRESS_ACCUM_LENGTH, 20)
+    # an odd K with bit 2 set, and sixteen pairs per record still give no fit
+    case.write(model.ADDRESS_ACCUM_LENGTH, 21)
     case.write(model.ADDRESS_OFFSET_LOWER, 31)
     components = scene(case.generator)
     lower_path = signals.Path(1.0, 0, delay(-31.2))

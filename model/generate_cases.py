@@ -237,6 +237,10 @@ def offset_change():
     upper_path = signals.Path(0.95, degrees(20), delay(-1.35))
     lower, upper = bands(components, samples_for(44) + 10, upper_path=upper_path)
     case.write(model.ADDRESS_OFFSET_UPPER, 1, samples_for(9) - 1, samples_for(9) - 1)
+    # With the odd offset an upper window ends on an even sample. The source stops there while
+    # the pair is read, so that sample comes from the buffer's write register, not its memory.
+    for pair in (12, 18, 25, 31):
+        case.write(model.ADDRESS_CROSS_THRESHOLD, 0, samples_for(pair + 1), samples_for(pair + 1, 1))
     case.append(lower, upper)
     return case
 

@@ -180,6 +180,12 @@ def fit_swap():
     for index in range(samples_for(16) - model.HOP, samples_for(32)):
         lower[index] = (640, -320)
         upper[index] = (-500, 410)
+    # from pair 32 on the crossover tones are weak, so the last fit works on small sums
+    components = scene(case.generator, crossover=12)
+    quiet_lower, quiet_upper = bands(components, len(lower), upper_path=upper_path)
+    start = samples_for(32)
+    lower[start:] = quiet_lower[start:]
+    upper[start:] = quiet_upper[start:]
     case.append(lower, upper)
     return case
 

@@ -225,6 +225,70 @@ so.
        taken within a receiver period of its last change.
      - pass: core_reset; handshake_tb, seeds 1 to 4, which fails when the bundle is reset
 
+Register copies in the RTL
+--------------------------
+
+A change that declares every copied control register in the RTL, from a copy plan read off a
+placed database, and removes the flow's clone step was reviewed the same way, by a reviewer who
+got only the specification and the change. The five findings, each shown with a failing case on
+the change's first globally placed database (run 014), are below. The fixes are in the change's
+second plan (run 015), which is kept as ``runs/patches/register_copies.diff`` and is not in the
+design, because it misses the utilization target (``runs/016_register_copies.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 26 22 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - RC-1
+     - serious
+     - The core reset's first level loaded all 62 second-level copies, 63
+       loads at global placement; the clone step had split it before.
+     - The first level is copied too, one copy for every run of 20
+       second-level copy numbers, which the plan gives by place.
+     - ``check-fanout`` on the globally placed database.
+     - fixed in the patch: no first-level copy is over the limit on the globally placed database of run 015
+   * - RC-2
+     - serious
+     - The ``out_first`` flags of forward stages 2 and 6 and inverse stages 2
+       and 4 had no key and drove 78, 75, 47 and 37 loads.
+     - Kept copies with sites at every reader, through the ports of the
+       twiddle tables, the assembly and the cross-spectrum.
+     - ``check-fanout`` on the globally placed database.
+     - fixed in the patch: on run 015 one of the copies, ``u_inverse_fft.u_stage4.out_first[0]``, still reaches 28 loads
+   * - RC-3
+     - serious
+     - The reset and advance sites of a copied register had one entry per
+       bit, so one reset copy loaded every copy of the register:
+       ``rst_n[56]`` reset all 258 read-pointer flip-flops (213 loads). The
+       plan also weighed entries with release 1.0's loads, where the
+       clone step's copies shared one next-state cone, so CORDIC step and
+       bank-select copies reached 68 and 34 loads.
+     - One entry per copy and bit at every such site, and the plan made
+       again from the change's own globally placed database.
+     - ``check-fanout`` on the globally placed database of the second plan.
+     - open: 37 copies over the limit on run 015 (largest ``rst_n[0]``, 77 loads), from reads left on copy 0 and from the CORDIC step copies
+   * - RC-4
+     - minor
+     - The second copy of the correction's zero-bin pipe kept five bits that
+       nothing reads.
+     - Only the last stage of the pipe is copied.
+     - Synthesis netlist: no kept flip-flop without loads.
+     - fixed in the patch; not measured on a netlist
+   * - RC-5
+     - serious
+     - The ring was enabled per bit column with different bank-select
+       copies, which gave 121 clock gates that all read ``add_step_held``,
+       70 loads.
+     - The ring turns on one enable per bank and field, and only its tail select reads a bank-select copy per bit.
+     - ``check-fanout`` on the globally placed database.
+     - fixed in the patch: 139 clock gates after synthesis in run 015 (274 in run 014), and ``add_step_held`` is not over the limit there
+
 One point raised in the first review was not a fault. The 64x64 register file
 has a 64-bit write mask, so one sample of a two-sample word can be written
 alone.

@@ -329,3 +329,23 @@ stage did not produce the figure.
      - \-
      - \-
      - 015_register_copy_trial.rst
+   * - register copies in the RTL, first plan (from run 013's placement), stopped in the clock tree
+     - 852392b (branch, ``runs/patches/register_copies.diff`` holds the second plan)
+     - placement; rtl and equiv pass on ``3_place.odb``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,633 (80,644 cells); fan-out 213 loads, fails
+     - 016_register_copies.rst
+   * - register copies in the RTL, second plan (from run 014's placement)
+     - c4eb3a1 (branch, ``runs/patches/register_copies.diff``)
+     - placement; rtl and equiv pass on ``3_place.odb``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 13,014; utilization 57.5% at the floorplan and fan-out 77 loads, both fail
+     - 016_register_copies.rst

@@ -25,7 +25,8 @@ in for both, passed. Of the other own checks only the stage spread failed, and i
 `signoff/pending` after three attempts. Commits after release 1.0 have not been through a full
 run: they add the interface run of a lead beyond the source rule, write the last register of
 each delay line as a select on its fill flag so that it stays under its clock gate (df1c2a6),
-teach synthesis to keep register copies that the RTL declares, and add run records.
+teach synthesis to keep register copies that the RTL declares, add bench checks of register
+reset values, threshold read-back and power-up configuration, and add run records.
 
 Open items:
 
@@ -45,13 +46,15 @@ Open items:
   final netlist of release 1.0, 11,189 of 12,131 registers and 53 register-file inputs differ.
   With each copy folded into a buffer from its original, the same comparison proves all 11,989
   registers, 69 outputs and 1,082 register-file inputs (`make check-folded`).
-- Register copies declared in the RTL (next release). A trial with four registers copied in
-  the RTL and no clone step (`runs/015_register_copy_trial.rst`) had equiv pass and rtl pair
-  every declared copy, so both comparisons can prove the final netlist once the RTL declares
-  every copy that the clone step makes now (287 registers in release 1.0) from a plan read off
-  a placed database. That plan, the RTL change and the run are not done yet. The trial's rtl
-  also found 32 correction outputs differing behind two multiplier registers that its
-  synthesis removed, which that RTL change has to drop.
+- Register copies declared in the RTL, the way to close both `tool:` rows, are not in the
+  design (`runs/016_register_copies.rst`). With every copy that the clone step makes declared
+  in the RTL from a generated copy plan (made from the loads of a globally placed database)
+  and the clone step removed, equiv and rtl pass every item on the placed databases of both
+  plans that were made. But the copies' read sites duplicate the logic that several sites
+  share, so the second plan's RTL needs 13,014 um2 of cells against 11,794 and misses the
+  utilization target at the floorplan (57.5% against 50% to 56%), and 37 copies still drive more
+  than 24 loads (up to 77). After two plans the change is kept as
+  `runs/patches/register_copies.diff`, and the clone step and the stand-in stay.
 - No status bit reports a stream stopped by a lead of more than 31 samples between the bands
   (interface document, Lead beyond the rule). Adding one is a functional change and is not
   made.

@@ -152,7 +152,32 @@ are missed:
   33), whose loads the plan weighs from the first plan's shifters. A third plan from run 015
   would correct the weights, but not the area.
 
-The issue's rule ends the work after two plans. What would close it is a finer site: the table
+Where the area goes, by unit on ``3_place.odb`` (``scripts/area_by_unit.py``, standard cells
+only):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.0, run 013 (um2, flip-flops)
+     - Second plan, run 015 (um2, flip-flops)
+   * - Fit (CORDIC step copies, 87 of 5 bits)
+     - 1,866, 2,171
+     - 2,301, 2,613
+   * - Inverse FFT (table address copies)
+     - 2,690, 2,327
+     - 2,863, 2,687
+   * - Output FIFO (read pointer copies, 47 of 6 bits)
+     - 501, 896
+     - 670, 1,111
+   * - Forward FFT
+     - 2,163, 1,974
+     - 2,236, 2,202
+   * - all units
+     - 11,210, 12,521
+     - 12,135, 13,957
+
+Work on the change stopped after the second plan. What would close it is a finer site: the table
 decode terms, the shifter stages and the partial-product rows as read sites of their own in
 the RTL, so that shared logic stays shared, or an area recovery elsewhere of about 1,000 um2.
 

@@ -178,10 +178,10 @@ lock,design,bench,coverage,mutants`, the twelve bench runs from random start sta
 interface-case runs (`make bench-interface`), the flow
 through global placement with its constraint, macro and supply checks, the floorplan and scan
 check with its self-test, and `signoff run --early` on the globally placed database. `.ci/run`
-installs make, Python 3 and NumPy when they are missing. A clean clone of commit 6a06c8a
-passed `.ci/run` with an empty `HOME` in 16 minutes (939 s) with nothing else running, within
-the 20-minute aim, and one of 22f0409 in 23 minutes (1,381 s) beside a sign-off run. The flow
-through global placement is most of it.
+installs make, Python 3 and NumPy when they are missing. A clean clone of commit cd8b6d1
+passed `.ci/run` with an empty `HOME` in 18 minutes (1,099 s), within the 20-minute aim, with
+the bench's added checks; one of 6a06c8a took 16 minutes (939 s). The flow through global
+placement is most of it.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:
 GDS, abstract LEF, final netlist, SPEF, SDC, and a Liberty model for each of SS, TT and FF,

@@ -93,7 +93,32 @@ it under the gate. The other 296 or so buffers are spread over units that 22f040
 touch and were not traced; a new placement and scan order after resynthesis may explain them,
 but that was not shown.
 
-The select form acts at the cause and does not change the function. It was not applied here,
-because it changes the netlist and needs a run of its own; it goes with the next RTL change.
-Not checked: the full synthesis log for the reset-over-enable mapping, run 009's database, and
-routed parasitics.
+The select form acts at the cause and does not change the function, so it went into the RTL
+(df1c2a6). Not checked in this trace: the full synthesis log for the reset-over-enable mapping,
+run 009's database, and routed parasitics.
+
+Run 016 took f54253a, which holds the select form, through the clock tree at 8 threads. The
+last registers are back under their gates, but the hold buffers stay where they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock tree stage
+     - Run 013 (22f0409)
+     - Run 016 (f54253a)
+   * - ungated registers
+     - 1,626
+     - 1,285
+   * - endpoints with hold violations before repair
+     - 5,627
+     - 5,456
+   * - hold buffers (log, and ``hold*`` cells in ``4_cts.odb``)
+     - 7,184
+     - 7,180
+   * - setup endpoints failing before repair, worst after
+     - 1,248, +1.2 ps
+     - 1,551, +5.1 ps
+
+171 fewer endpoints needed 4 fewer buffers, so the buffers that the fill flag's registers drew
+in run 013 are now drawn elsewhere. Where they went was not traced. The count is left for a
+later power and area job.

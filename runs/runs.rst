@@ -349,3 +349,13 @@ stage did not produce the figure.
      - \-
      - 13,014; utilization 57.5% at the floorplan and fan-out 77 loads, both fail
      - 016_register_copies.rst
+   * - fill flag as a select, to the clock tree
+     - f54253a
+     - clock tree
+     - +5.1 after the tree's repair, SS
+     - \-
+     - 7,180 hold buffers (7,184 in run 013)
+     - \-
+     - \-
+     - \-
+     - 014_hold_buffer_trace.rst

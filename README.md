@@ -103,8 +103,9 @@ cross-spectrum and CORDIC adders into a module of their own (22f0409, reasons in
 `runs/012_four_state_remedy_trial.rst` and `runs/013_four_state_remedy_run.rst`); no kept
 output changes. After release 1.0, the last register of each delay line takes a select on the
 fill flag in place of an override (df1c2a6), because the override kept 320 registers off their
-clock gates and added hold buffers (`runs/014_hold_buffer_trace.rst`); the function is the
-same cycle for cycle. **Latency.** The latency constant is 386 cycles: `FIGURE latency_cycles` and
+clock gates (`runs/014_hold_buffer_trace.rst`); the function is the same cycle for cycle. Run
+016 took it through the clock tree: the registers are back under their gates, but the hold
+buffers stay at 7,180 (7,184 in release 1.0). **Latency.** The latency constant is 386 cycles: `FIGURE latency_cycles` and
 the LATENCY register read the same value in every bench run on the RTL and in the gate-level
 runs of the final netlist, before and after each reset (`runs/007_release.rst`, and again in
 `runs/008_closure_run.rst`, `runs/009_rtl_comparison_run.rst`,

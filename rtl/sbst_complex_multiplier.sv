@@ -281,10 +281,29 @@ module sbst_complex_multiplier #(
   localparam int LOW_WIDTH = SHIFT + 4;
   localparam int HIGH_WIDTH = SUM_WIDTH - LOW_WIDTH;
 
+  // The high sum is held only up to its highest bit that the tree leaves open. A known bit
+  // above it (sum bit 30 at these widths) would make a register with a constant next state,
+  // which synthesis removes and the RTL comparison then cannot pair.
+  function automatic int high_held();
+    int held;
+    held = 0;
+    for (int index = 0; index < HIGH_WIDTH; index++) begin
+      if (!SUM_KNOWN[LOW_WIDTH + index]) begin
+        held = index + 1;
+      end
+    end
+    return held;
+  endfunction
+
+  localparam int HIGH_HELD = high_held();
+  localparam logic [HIGH_WIDTH-1:0] HIGH_TOP = SUM_VALUE[SUM_WIDTH-1:LOW_WIDTH] & ~((HIGH_WIDTH'(1) << HIGH_HELD) - HIGH_WIDTH'(1));
+
   // stage 1 as stage 2 reads it, with the tree's constant bits as constants
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [SUM_WIDTH-1:0] real_sum_read;
-  logic [SUM_WIDTH-1:0] real_carry_read;
   logic [SUM_WIDTH-1:0] imag_sum_read;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [SUM_WIDTH-1:0] real_carry_read;
   logic [SUM_WIDTH-1:0] imag_carry_read;
 
   assign real_sum_read = (real_sum_q & ~SUM_KNOWN) | SUM_VALUE;
@@ -300,9 +319,9 @@ module sbst_complex_multiplier #(
   logic imag_low_carry_q;
   logic real_tie_q;
   logic imag_tie_q;
-  logic [HIGH_WIDTH-1:0] real_high_sum_q;
+  logic [HIGH_HELD-1:0] real_high_sum_q;
   logic [HIGH_WIDTH-1:0] real_high_carry_q;
-  logic [HIGH_WIDTH-1:0] imag_high_sum_q;
+  logic [HIGH_HELD-1:0] imag_high_sum_q;
   logic [HIGH_WIDTH-1:0] imag_high_carry_q;
 
   assign real_low = {1'b0, real_sum_read[LOW_WIDTH-1:0]} + {1'b0, real_carry_read[LOW_WIDTH-1:0]};
@@ -316,9 +335,9 @@ module sbst_complex_multiplier #(
       imag_low_carry_q <= imag_low[LOW_WIDTH];
       real_tie_q <= real_low[SHIFT-1:0] == '0;
       imag_tie_q <= imag_low[SHIFT-1:0] == '0;
-      real_high_sum_q <= real_sum_read[SUM_WIDTH-1:LOW_WIDTH];
+      real_high_sum_q <= real_sum_read[LOW_WIDTH+HIGH_HELD-1:LOW_WIDTH];
       real_high_carry_q <= real_carry_read[SUM_WIDTH-1:LOW_WIDTH];
-      imag_high_sum_q <= imag_sum_read[SUM_WIDTH-1:LOW_WIDTH];
+      imag_high_sum_q <= imag_sum_read[LOW_WIDTH+HIGH_HELD-1:LOW_WIDTH];
       imag_high_carry_q <= imag_carry_read[SUM_WIDTH-1:LOW_WIDTH];
     end
   end
@@ -329,8 +348,8 @@ module sbst_complex_multiplier #(
   logic [OUT_WIDTH-1:0] real_rounded;
   logic [OUT_WIDTH-1:0] imag_rounded;
 
-  assign real_high = real_high_sum_q + real_high_carry_q + HIGH_WIDTH'(real_low_carry_q);
-  assign imag_high = imag_high_sum_q + imag_high_carry_q + HIGH_WIDTH'(imag_low_carry_q);
+  assign real_high = (HIGH_TOP | HIGH_WIDTH'(real_high_sum_q)) + real_high_carry_q + HIGH_WIDTH'(real_low_carry_q);
+  assign imag_high = (HIGH_TOP | HIGH_WIDTH'(imag_high_sum_q)) + imag_high_carry_q + HIGH_WIDTH'(imag_low_carry_q);
   assign real_rounded = {real_high, real_low_q[LOW_WIDTH-SHIFT-1:1], real_low_q[0] & ~real_tie_q};
   assign imag_rounded = {imag_high, imag_low_q[LOW_WIDTH-SHIFT-1:1], imag_low_q[0] & ~imag_tie_q};
 

@@ -740,7 +740,10 @@ and compresses each output component (ac - bd and ad + bc) to carry-save form,
 with half a rounding step added in the constant row. The second adds the low
 16 bits and registers their carry and a tie flag, and the third adds the high
 bits with that carry and clears the result's lowest bit on a tie, which gives
-round half to even. Splitting a product into partial products instead would put nearly all
+round half to even. Sum bits of the carry-save form that the constant
+row fixes above the highest open bit are not registered in the second stage and
+enter the high add as constants, because a register with a constant next state
+is removed by synthesis and then has no partner in the RTL comparison. Splitting a product into partial products instead would put nearly all
 the logic into the first stage. A register file read takes 240 ps (218 ps
 typical with a 10% derate) and goes straight into a register. The path from
 ``m_axis_tready`` to the FIFO read has about 480 ps after its 355 ps input

@@ -359,3 +359,14 @@ stage did not produce the figure.
      - \-
      - \-
      - 014_hold_buffer_trace.rst
+   * - make signoff, fill select run
+     - 29f7f52
+     - sign-off, SIGNOFF OPEN (equiv and rtl open on ``tool:`` rows); folded rtl fails on the
+       constant high-sum register
+     - +6.6 extracted, SS, func
+     - 0
+     - +10.6 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,441 placed (84,932 cells)
+     - 017_fill_select_run.rst

@@ -370,3 +370,13 @@ stage did not produce the figure.
      - none; DRC, LVS and router rules pass
      - 12,441 placed (84,932 cells)
      - 017_fill_select_run.rst
+   * - make signoff, high-sum run
+     - 6cc1db5
+     - sign-off, SIGNOFF OPEN (equiv and rtl open on ``tool:`` rows); folded comparisons pass
+     - +9.7 extracted, SS, func
+     - 0
+     - +10.7 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,538 placed (85,860 cells)
+     - 018_high_sum_run.rst

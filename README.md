@@ -10,42 +10,46 @@ one 64-sample output block per 128 cycles.
 
 ![Routed design](doc/images/layout.png)
 
-The picture is the routed database of release 1.0 (run 013, commit 12dceb8, `make picture`):
-the eight register files in four facing pairs along the north edge, s_axis pins on the west
-edge, m_axis on the east edge, APB and scan on the south edge.
+The picture is the routed database of run 018 (commit 6cc1db5, `make picture`): the eight
+register files in four facing pairs along the north edge, s_axis pins on the west edge, m_axis
+on the east edge, APB and scan on the south edge.
 
 ## Status
 
-The figures below come from `make signoff` of commit 12dceb8, release 1.0
-(`runs/013_four_state_remedy_run.rst`), unless a row names another run. The verdict is
-**SIGNOFF OPEN**, so the design is **not signed off**: 26 of the command's checks passed, and
-its two comparisons of the final netlist, with the RTL and with the synthesized netlist, stay
-open on pending rows that start with `tool:`. The own check `make check-folded`, which stands
-in for both, passed. Of the other own checks only the stage spread failed, and it stands in
-`signoff/pending` after three attempts. Commits after release 1.0 have not been through a full
-run: they add the interface run of a lead beyond the source rule, write the last register of
-each delay line as a select on its fill flag so that it stays under its clock gate (df1c2a6),
-teach synthesis to keep register copies that the RTL declares, add bench checks of register
-reset values, threshold read-back and power-up configuration, and add run records.
+The figures below come from `make signoff` of commit 6cc1db5 (run 018,
+`runs/018_high_sum_run.rst`), the latest full run of main, unless a row names another run.
+The verdict is **SIGNOFF OPEN**, so the design is **not signed off**: 26 of the command's
+checks passed, and its two comparisons of the final netlist, with the RTL and with the
+synthesized netlist, stay open on pending rows that start with `tool:`. The own check `make
+check-folded`, which stands in for both, passed. Of the other own checks only the stage spread
+failed, and it stands in `signoff/pending` after three attempts. Release 1.0 (12dceb8) is the
+release. Main differs from it in two RTL changes that keep the function cycle for cycle
+(see RTL after the freeze), synthesis rules that keep register copies that the RTL declares
+(no register of this RTL declares one), bench checks of register reset values, threshold
+read-back and power-up configuration, and the interface run of a lead beyond the source rule.
+Run 018 took main through every check that release 1.0 passed, at the same limits, and each
+passed again.
 
 Open items:
 
-- Equivalence with the synthesized netlist (equiv, `tool:`): one of the clone step's 636
-  register copies (`ac_one[6]_clone1` of the correction multiplier) gets no partner, and the
-  66 sum and carry registers that read it differ. The copy takes its original's D net, a
-  clock from a copy of the same clock gate and SE from the `scan_en` tree, like the other
-  635, and the command's help says that cloned registers are handled, so the pending row
-  starts with `tool:`. The own check `make check-folded` stands in: it checks that every copy
-  takes its original's data inputs and clock, folds each copy into a buffer from its original,
-  and runs the command's comparison on that database. On release 1.0's final database it
-  proves all 11,885 registers, 69 outputs and 1,082 register-file inputs. Its self-test fails
-  on a copy moved to another register's D net and, in both comparisons, on one inverted
-  register input.
+- Equivalence with the synthesized netlist (equiv, `tool:`): two of the clone step's 619
+  register copies (`ac_one[6]_clone1` of the correction multiplier and of the forward FFT's
+  second twiddle multiplier) get no partner, and 104 of 12,522 registers that read them
+  differ. Each takes its original's D net, a clock from a copy of the same clock gate and SE
+  from the `scan_en` tree, like the paired copies, and the command's help says that cloned
+  registers are handled, so the pending row starts with `tool:`. The same happened on the
+  final databases of release 1.0 (1 of 636 copies) and run 017 (3 of 617), each run with
+  signoff 1.6d. The own check `make check-folded` stands in: it checks that every copy takes
+  its original's data inputs and clock, folds each copy into a buffer from its original, and
+  runs the command's comparison on that database. On run 018's final database it proves all
+  11,885 registers, 69 outputs and 1,082 register-file inputs. Its self-test fails on a copy
+  moved to another register's D net and, in both comparisons, on one inverted register input.
 - Equivalence with the RTL (`tool:`): the command's RTL comparison does not pair the registers
-  that the clone step copies, although its help says that cloned registers are handled. On the
-  final netlist of release 1.0, 11,189 of 12,131 registers and 53 register-file inputs differ.
-  With each copy folded into a buffer from its original, the same comparison proves all 11,989
-  registers, 69 outputs and 1,082 register-file inputs (`make check-folded`).
+  that the clone step copies, although its help says that cloned registers are handled. On
+  run 018's final netlist, 11,207 of 12,113 registers and 37 register-file inputs differ
+  (11,189 of 12,131 and 53 on release 1.0's). With each copy folded into a buffer from its
+  original, the same comparison proves all 11,987 registers, 69 outputs and 1,082
+  register-file inputs (`make check-folded`).
 - Register copies declared in the RTL, the way to close both `tool:` rows, are not in the
   design (`runs/016_register_copies.rst`). With every copy that the clone step makes declared
   in the RTL from a generated copy plan (made from the loads of a globally placed database)
@@ -54,15 +58,30 @@ Open items:
   share, so the second plan's RTL needs 13,014 um2 of cells against 11,794 and misses the
   utilization target at the floorplan (57.5% against 50% to 56%), and 37 copies still drive more
   than 24 loads (up to 77). After two plans the change is kept as
-  `runs/patches/register_copies.diff`, and the clone step and the stand-in stay.
+  `runs/patches/register_copies.diff`, and the clone step and the stand-in stay. Closing it
+  needs finer read sites (table decode terms, shifter stages, partial-product rows) or about
+  1,000 um2 recovered elsewhere, and a fresh plan.
 - No status bit reports a stream stopped by a lead of more than 31 samples between the bands
   (interface document, Lead beyond the rule). Adding one is a functional change and is not
   made.
-- Pipeline balance (DR-10): 449.9 ps spread over the specification's ranks against 120 ps,
-  after three attempts (`runs/007_release.rst`). The x1 Booth-digit flip-flops of every
-  multiplier's first stage and about 120 ps of placement noise limit it.
+- Pipeline balance (DR-10): 415.3 ps spread over the specification's ranks against 120 ps in
+  run 018 (449.9 ps in release 1.0), after three attempts (`runs/007_release.rst`). The x1
+  Booth-digit flip-flops of every multiplier's first stage and about 120 ps of placement noise
+  limit it.
+- Mutant survivors: 4 of the 50 drawn mutants survive (17, 22, 24 and 99), within the bars of
+  26 of 30 and 14 of 20 (`runs/017_fill_select_run.rst`, Mutant survivors). 17 (`aligned` not
+  cleared by a core reset) and 24 and 99 (the divider's step count) change nothing that a port
+  or status register shows, from reading the RTL; no probe proved it. 22 (one register file's
+  enables not held off by `scan_en`, in spectrum bank A) is a weakness of the bench: a bench
+  step that raised `scan_en` during traffic caught the fault in every register file but not in
+  bank A alone, since every valid pair rewrites the whole bank before it is read, and the step
+  could not run on a netlist with scan chains, so it is not in the bench. The scan shift run
+  checks every register file's enables on the final netlist.
 
-Closed in release 1.0: the four-state run of the netlist. Each FFT delay line now delivers
+Closed since release 1.0: the folded RTL comparison, which failed in run 017 (32 of 11,988
+registers of the correction multiplier's output behind a high-sum register with a constant
+next state, `runs/017_fill_select_run.rst`), passes in run 018 after 8841190. Closed in
+release 1.0: the four-state run of the netlist. Each FFT delay line now delivers
 zero until the first block after reset has filled it, so that no start value reaches a
 butterfly's feedback select, where synthesis had joined a bit and its inverse through an OR
 that a four-state simulation cannot resolve (`runs/010_folded_comparison_run.rst`). The
@@ -76,18 +95,24 @@ first full pass (run 005 of d6b3374): setup and hold in both modes at every corn
 insertion delay, gate-level runs from random and all-ones starts, control fan-out and register
 files in scan shift.
 
+**Hold buffers.** The clock tree stage adds 6,948 hold buffers in run 018 (7,184 in release
+1.0). The trace of `runs/014_hold_buffer_trace.rst` found the cause on release 1.0's
+databases: the fast corner with the flow's 15 ps hold margin drives the repair, and 4,905 of
+the 7,184 buffers feed scan inputs only. It is left for a later power and area job.
+
 ## Release 1.0
 
 Release 1.0 is commit 12dceb8, with `make signoff` of that commit as its record
 (`runs/013_four_state_remedy_run.rst`): the flow ran in a clean clone of 22f0409 with an empty
 `HOME`, and the views, the command's checks and the own checks ran again after the clone moved
-to 12dceb8, which changes no flow input. Its verdict is SIGNOFF OPEN, as above. `signoff run
-signoff/sorong_bst.toml --release` at 12dceb8 on the same database gave SIGNOFF FAIL (27 passed,
-equiv and rtl failed), because the release bars count a pending row as a failure. Its hand-off views are those
-of `make views` at that commit, and `make views-check` read each of them back
-(`views-check: PASS, 0 problems`). An earlier release record of commit 743b100
-(`runs/007_release.rst`) ended SIGNOFF FAIL on the IR drop, one router marker and rtl, and is
-superseded.
+to 12dceb8, which changes no flow input. Its verdict is SIGNOFF OPEN, with setup +13.6 ps at SS
+and hold +9.8 ps at FF. `signoff run signoff/sorong_bst.toml --release` at 12dceb8 on the same
+database gave SIGNOFF FAIL (27 passed, equiv and rtl failed), because the release bars count a
+pending row as a failure. Its hand-off views are those of `make views` at that commit, and
+`make views-check` read each of them back (`views-check: PASS, 0 problems`). An earlier
+release record of commit 743b100 (`runs/007_release.rst`) ended SIGNOFF FAIL on the IR drop,
+one router marker and rtl, and is superseded. No later release was made: main after release
+1.0 has been through `make signoff` (run 018) but not through `signoff run --release`.
 
 **RTL after the freeze.** The RTL was frozen at commit 7f90ebb. Later changes, each with its
 reason in the commit and in `runs/006_closure_trials.rst`: one register per control signal,
@@ -101,52 +126,58 @@ complex multiplier's second stage takes the carry-save tree's constant bits as c
 (419acae). The four-state remedy adds a fill flag to each FFT stage and puts the
 cross-spectrum and CORDIC adders into a module of their own (22f0409, reasons in
 `runs/012_four_state_remedy_trial.rst` and `runs/013_four_state_remedy_run.rst`); no kept
-output changes. After release 1.0, the last register of each delay line takes a select on the
+output changes. After release 1.0: the last register of each delay line takes a select on the
 fill flag in place of an override (df1c2a6), because the override kept 320 registers off their
-clock gates (`runs/014_hold_buffer_trace.rst`); the function is the same cycle for cycle. Run
-016 took it through the clock tree: the registers are back under their gates, but the hold
-buffers stay at 7,180 (7,184 in release 1.0). **Latency.** The latency constant is 386 cycles: `FIGURE latency_cycles` and
-the LATENCY register read the same value in every bench run on the RTL and in the gate-level
-runs of the final netlist, before and after each reset (`runs/007_release.rst`, and again in
-`runs/008_closure_run.rst`, `runs/009_rtl_comparison_run.rst`,
-`runs/011_scan_enable_split_run.rst` and `runs/013_four_state_remedy_run.rst`). **Outline.** The
-die of 200.448 x 126.630 um (25,383 um2) is a locked goal and the core of 198.288 x 123.930 um
-(24,574 um2) a goal in `signoff/sorong_bst.toml`.
+clock gates (`runs/014_hold_buffer_trace.rst`); and the complex multiplier holds the high sum
+of its first stage only up to its highest bit that the partial-product tree leaves open
+(8841190), because the known bit above it made a register with a constant next state, which
+synthesis removes and which run 017's folded RTL comparison left unpaired
+(`runs/017_fill_select_run.rst`). Both keep the function cycle for cycle on every valid
+sample. **Latency.** The latency constant is 386 cycles: `FIGURE latency_cycles` and the
+LATENCY register read the same value in every bench run on the RTL and in the gate-level runs
+of the final netlist, before and after each reset (`runs/007_release.rst`, and again in `runs/008_closure_run.rst`,
+`runs/009_rtl_comparison_run.rst`, `runs/011_scan_enable_split_run.rst` and
+`runs/013_four_state_remedy_run.rst`); in run 018 the command's smallest and largest latency
+figures over the bench runs are both 386. **Outline.** The die of 200.448 x 126.630 um (25,383 um2)
+is a locked goal and the core of 198.288 x 123.930 um (24,574 um2) a goal in
+`signoff/sorong_bst.toml`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cycles per block (`FIGURE cycles_per_block`) | at most 128 | 128 | `make signoff`, 12dceb8 |
-| Latency (`FIGURE latency_cycles`, LATENCY register) | at most 448 | 386, the same in every run and after each reset, RTL and final netlist (LATENCY 386 in every gate-level run) | `make signoff`, 12dceb8 (bench and gatesim) |
-| Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, 12dceb8 |
-| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, 12dceb8 |
-| Interface cases C-1 to C-13 | all pass | 13 of 13 | `make bench-interface`, 1e71f37 (C-12 added; RTL of release 1.0) |
-| Bench from random start states | all pass | 108 of 108 | `.ci/run` (`make bench-random-start`), 22f0409 |
-| Coverage, lines and branches | 90% | 99.2% and 99.0% | `make signoff`, 12dceb8 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | `make signoff`, 12dceb8 |
-| Planted faults | each caught | 3 of 3 | `make signoff`, 12dceb8 |
-| Cells after synthesis | nearest 50,000 by N | 74,459 (85,875 placed) | `make signoff`, 12dceb8 |
-| Setup, func, SS / TT / FF | no violation | +13.6 / +185.2 / +260.8 ps | `make signoff`, 12dceb8 |
-| Hold, func, SS / TT / FF | no violation | +30.9 / +20.4 / +9.8 ps | `make signoff`, 12dceb8 |
-| Setup, shift, SS / TT / FF | no violation | +657.5 / +739.6 / +782.3 ps | `make signoff`, 12dceb8 |
-| Hold, shift, SS / TT / FF | no violation | +30.9 / +20.4 / +9.8 ps | `make signoff`, 12dceb8 |
-| clk_core insertion delay at SS | at most 350 ps | 299.1 ps | `make signoff`, 12dceb8, own check |
-| clk_core skew at SS | at most 80 ps | 39.8 ps (36.0 ps by the command) | `make signoff`, 12dceb8, own check |
-| Port registers from the mean clk_core arrival | within 44.5 ps | 12.8 ps at SS | `make signoff`, 12dceb8 |
-| Static IR drop | 3% per rail | 2.20% VDD, 2.17% VSS (15.4 mV) | `make signoff`, 12dceb8 |
-| Electrical (slew, capacitance) | no violation | pass, worst slew 295.8 ps at FF | `make signoff`, 12dceb8 |
-| Power at TT, workload run | none | 106.9 mW | `make signoff`, 12dceb8 |
-| DRC, LVS | no class beyond a stock block's | pass | `make signoff`, 12dceb8 |
-| Router rules | no violation | no marker | `make signoff`, 12dceb8 |
-| Equivalence with synthesis | proved | 66 of 12,538 registers differ behind 1 unpaired register copy (`tool:`, open); all 11,885 proved with the copies folded | `make signoff`, 12dceb8, and own check `check-folded` on its final database |
-| Equivalence with the RTL | proved | 11,189 of 12,131 registers differ on the final netlist (`tool:`, open); all 11,989 proved with the copies folded | `make signoff`, 12dceb8, and own check `check-folded` on its final database |
-| Utilization at floorplan | 53% | 52.4% (53.2% placed) | `make signoff`, 12dceb8, own check |
-| SLVT share | at most 32% | 7.8% | `make signoff`, 12dceb8, own check |
-| Stage slack spread (DR-10) | within 120 ps | 449.9 ps over ranks, open | `make signoff`, 12dceb8, own check |
-| Control fan-out after placement (DR-11) | at most 24 loads | 24 leaf loads | `make signoff`, 12dceb8, own check |
-| Scan shift through every chain | all eight chains | pass: 24 of 24 items, seven clk_core chains of 1,710 or 1,711 flip-flops and one pclk chain of 547 shift, and no register file is enabled in 1,807 shift cycles | `make signoff`, 12dceb8, final netlist |
-| Four-state run after reset | no control output or data beat unknown | pass: 20 of 20 items, RTL and final netlist | `make signoff`, 12dceb8, final netlist |
+| Cycles per block (`FIGURE cycles_per_block`) | at most 128 | 128 | `make signoff`, 6cc1db5 |
+| Latency (`FIGURE latency_cycles`, LATENCY register) | at most 448 | 386, the same in every run and after each reset, RTL and final netlist | `make signoff`, 6cc1db5 (bench and gatesim) |
+| Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, 6cc1db5 |
+| Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, 6cc1db5 |
+| Interface cases C-1 to C-13 | all pass | 13 of 13 | `.ci/run` (`make bench-interface`), ad9833d |
+| Bench from random start states | all pass | 108 of 108 | `.ci/run` (`make bench-random-start`), ad9833d |
+| Coverage, lines and branches | 90% | 99.2% and 99.0% | `make signoff`, 6cc1db5 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (survivors 17, 22, 24, 99) | `make signoff`, 6cc1db5 |
+| Planted faults | each caught | 3 of 3 | `make signoff`, 6cc1db5 |
+| Cells after synthesis | nearest 50,000 by N | 75,024 (85,860 placed) | `make signoff`, 6cc1db5 |
+| Setup, func, SS / TT / FF | no violation | +9.7 / +180.8 / +261.7 ps | `make signoff`, 6cc1db5 |
+| Hold, func, SS / TT / FF | no violation | +36.2 / +20.2 / +10.7 ps | `make signoff`, 6cc1db5 |
+| Setup, shift, SS / TT / FF | no violation | +673.0 / +748.4 / +787.6 ps | `make signoff`, 6cc1db5 |
+| Hold, shift, SS / TT / FF | no violation | +36.2 / +20.2 / +10.7 ps | `make signoff`, 6cc1db5 |
+| clk_core insertion delay at SS | at most 350 ps | 295.6 ps | `make signoff`, 6cc1db5, own check |
+| clk_core skew at SS | at most 80 ps | 40.8 ps (36.7 ps by the command) | `make signoff`, 6cc1db5, own check |
+| Port registers from the mean clk_core arrival | within 44.5 ps | 9.7 ps at SS | `make signoff`, 6cc1db5 |
+| Static IR drop | 3% per rail | 2.20% VDD (15.4 mV), 2.17% VSS (15.2 mV) | `make signoff`, 6cc1db5 |
+| Electrical (slew, capacitance) | no violation | pass, worst slew 283.3 ps at SS | `make signoff`, 6cc1db5 |
+| Power at TT, workload run | none | 106.4 mW | `make signoff`, 6cc1db5 |
+| DRC, LVS | no class beyond a stock block's | pass | `make signoff`, 6cc1db5 |
+| Router rules | no violation | no marker | `make signoff`, 6cc1db5 |
+| Equivalence with synthesis | proved | 104 of 12,522 registers differ behind 2 unpaired register copies (`tool:`, open); all 11,885 proved with the copies folded | `make signoff`, 6cc1db5, and own check `check-folded` on its final database |
+| Equivalence with the RTL | proved | 11,207 of 12,113 registers differ on the final netlist (`tool:`, open); all 11,987 proved with the copies folded | `make signoff`, 6cc1db5, and own check `check-folded` on its final database |
+| Utilization at floorplan | 53% | 52.6% (53.3% placed) | `make signoff`, 6cc1db5, own check |
+| SLVT share | at most 32% | 7.8% | `make signoff`, 6cc1db5, own check |
+| Stage slack spread (DR-10) | within 120 ps | 415.3 ps over ranks, open | `make signoff`, 6cc1db5, own check |
+| Control fan-out after placement (DR-11) | at most 24 loads | 24 leaf loads | `make signoff`, 6cc1db5, own check |
+| Scan shift through every chain | all eight chains | pass: 24 of 24 items, seven clk_core chains of 1,708 or 1,709 flip-flops and one pclk chain of 547 shift, and no register file is enabled in 1,805 shift cycles | `make signoff`, 6cc1db5, final netlist |
+| Four-state run after reset | no control output or data beat unknown | pass: 20 of 20 items, RTL and final netlist | `make signoff`, 6cc1db5, final netlist |
 
-The runs behind every figure are in `runs/`, with the table in `runs/runs.rst`.
+The runs behind every figure are in `runs/`, with the table in `runs/runs.rst`;
+`runs/signoff.csv` holds the figures that run 018 recorded (`SIGNOFF_RECORD=1`). Release 1.0's
+figures are in `runs/013_four_state_remedy_run.rst`.
 
 ## Layout of the repository
 
@@ -179,9 +210,9 @@ lock,design,bench,coverage,mutants`, the twelve bench runs from random start sta
 interface-case runs (`make bench-interface`), the flow
 through global placement with its constraint, macro and supply checks, the floorplan and scan
 check with its self-test, and `signoff run --early` on the globally placed database. `.ci/run`
-installs make, Python 3 and NumPy when they are missing. A clean clone of commit cd8b6d1
-passed `.ci/run` with an empty `HOME` in 18 minutes (1,099 s), within the 20-minute aim, with
-the bench's added checks; one of 6a06c8a took 16 minutes (939 s). The flow through global
+installs make, Python 3 and NumPy when they are missing. A clean clone of commit ad9833d
+passed `.ci/run` with an empty `HOME` in 17 minutes (997 s), within the 20-minute aim; one of
+cd8b6d1 took 18 minutes (1,099 s). The flow through global
 placement is most of it.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:
@@ -200,4 +231,5 @@ sign-off run). A full `make signoff` at 8 threads took 4 hours 5 minutes in
 `runs/009_rtl_comparison_run.rst` (125 minutes to detailed routing, then 120) on an earlier
 machine of 15 cores, and on the present one 114 minutes in `runs/010_folded_comparison_run.rst`
 (53, then 61), 144 minutes in `runs/011_scan_enable_split_run.rst` (70, then 74) and 140
-minutes in `runs/013_four_state_remedy_run.rst` (75, then 65), each with trials beside it.
+minutes in `runs/013_four_state_remedy_run.rst` (75, then 65), each with trials beside it, and 98 minutes in `runs/018_high_sum_run.rst` (54,
+then 44) with nothing beside it.

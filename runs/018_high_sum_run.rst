@@ -134,9 +134,21 @@ sums, and placement moved. The cause of the count as a whole was traced in
 15 ps hold margin drove the repair, and 4,905 of its 7,184 buffers fed scan inputs only. It was
 not traced again on this run's databases.
 
+Release bars
+------------
+
+``signoff run signoff/sorong_bst.toml --release -j 6`` ran afterwards in the same clone on the
+same database, with its own ``--out`` (1,485 s). It ended as at release 1.0::
+
+    FAIL  equiv        5 of 6 items passed, 945 s
+    FAIL  rtl          4 of 6 items passed, 1485 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL sorong_bst (not signed off): 27 passed; failed: equiv, rtl; not applicable: lock, frozen, antenna, rebuilt, levels
+
+The release bars count the two ``tool:`` rows as failures; every other check passed, and the
+recorded figures matched the run's. No release was made from this run.
+
 Not done
 --------
 
-``signoff run --release`` did not run on this database, since it is not a release: with the
-two ``tool:`` rows its release bars would count them as failures, as at release 1.0. The IR
-drop map was not drawn again.
+The IR drop map was not drawn again, and the hold buffers were not traced again.

@@ -111,8 +111,9 @@ database gave SIGNOFF FAIL (27 passed, equiv and rtl failed), because the releas
 pending row as a failure. Its hand-off views are those of `make views` at that commit, and
 `make views-check` read each of them back (`views-check: PASS, 0 problems`). An earlier
 release record of commit 743b100 (`runs/007_release.rst`) ended SIGNOFF FAIL on the IR drop,
-one router marker and rtl, and is superseded. No later release was made: main after release
-1.0 has been through `make signoff` (run 018) but not through `signoff run --release`.
+one router marker and rtl, and is superseded. No later release was made. On run 018's database
+(main at 6cc1db5) `signoff run --release` also ended SIGNOFF FAIL, 27 passed with equiv and rtl
+failed on their pending rows (`runs/018_high_sum_run.rst`, Release bars).
 
 **RTL after the freeze.** The RTL was frozen at commit 7f90ebb. Later changes, each with its
 reason in the commit and in `runs/006_closure_trials.rst`: one register per control signal,
@@ -148,8 +149,8 @@ is a locked goal and the core of 198.288 x 123.930 um (24,574 um2) a goal in
 | Latency (`FIGURE latency_cycles`, LATENCY register) | at most 448 | 386, the same in every run and after each reset, RTL and final netlist | `make signoff`, 6cc1db5 (bench and gatesim) |
 | Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, 6cc1db5 |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, 6cc1db5 |
-| Interface cases C-1 to C-13 | all pass | 13 of 13 | `.ci/run` (`make bench-interface`), ad9833d |
-| Bench from random start states | all pass | 108 of 108 | `.ci/run` (`make bench-random-start`), ad9833d |
+| Interface cases C-1 to C-13 | all pass | 13 of 13 | `.ci/run` (`make bench-interface`), d36ccd2 |
+| Bench from random start states | all pass | 108 of 108 | `.ci/run` (`make bench-random-start`), d36ccd2 |
 | Coverage, lines and branches | 90% | 99.2% and 99.0% | `make signoff`, 6cc1db5 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (survivors 17, 22, 24, 99) | `make signoff`, 6cc1db5 |
 | Planted faults | each caught | 3 of 3 | `make signoff`, 6cc1db5 |
@@ -210,9 +211,9 @@ lock,design,bench,coverage,mutants`, the twelve bench runs from random start sta
 interface-case runs (`make bench-interface`), the flow
 through global placement with its constraint, macro and supply checks, the floorplan and scan
 check with its self-test, and `signoff run --early` on the globally placed database. `.ci/run`
-installs make, Python 3 and NumPy when they are missing. A clean clone of commit ad9833d
-passed `.ci/run` with an empty `HOME` in 17 minutes (997 s), within the 20-minute aim; one of
-cd8b6d1 took 18 minutes (1,099 s). The flow through global
+installs make, Python 3 and NumPy when they are missing. A clean clone of commit d36ccd2
+passed `.ci/run` with an empty `HOME` in 14 minutes (835 s), within the 20-minute aim, with
+nothing beside it; one of ad9833d took 17 minutes (997 s). The flow through global
 placement is most of it.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:

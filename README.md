@@ -35,9 +35,9 @@ Open items:
 - Equivalence with the synthesized netlist (equiv, `tool:`): two of the clone step's 619
   register copies (`ac_one[6]_clone1` of the correction multiplier and of the forward FFT's
   second twiddle multiplier) get no partner, and 104 of 12,522 registers that read them
-  differ. Each takes its original's D net, a clock from a copy of the same clock gate and SE
-  from the `scan_en` tree, like the paired copies, and the command's help says that cloned
-  registers are handled, so the pending row starts with `tool:`. The same happened on the
+  differ. The copy check of `make check-folded` finds that each of the 619 copies, these two
+  among them, takes its original's data inputs and clock, and the command's help says that
+  cloned registers are handled, so the pending row starts with `tool:`. The same happened on the
   final databases of release 1.0 (1 of 636 copies) and run 017 (3 of 617), each run with
   signoff 1.6d. The own check `make check-folded` stands in: it checks that every copy takes
   its original's data inputs and clock, folds each copy into a buffer from its original, and

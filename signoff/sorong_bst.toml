@@ -46,6 +46,13 @@ names = ["s_axis_tdata[12]", "s_axis_tdata[13]", "s_axis_tdata[14]", "s_axis_tda
          "s_axis_tdata[28]", "s_axis_tdata[29]", "s_axis_tdata[30]", "s_axis_tdata[31]"]
 reason = "a beat carries 12-bit I in bits 11:0 and 12-bit Q in bits 27:16; the other bits are ignored (interface, s_axis)"
 
+# scan_en raised in func mode over one pair's spectrum write, once for each bank; RTL only,
+# because on a netlist scan_en also shifts the chains
+[[extra_bench]]
+top = "sorong_bst_scan_hold_tb"
+files = ["tb/sorong_bst_scan_hold_tb.sv"]
+plusargs = ["+pair=6", "+pair=7"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"

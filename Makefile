@@ -7,6 +7,7 @@ include flow/views.mk
 include scripts/checks.mk
 include tests/sim/sim.mk
 include tests/units/units.mk
+include tests/formal/formal.mk
 
 .PHONY: all ci function model-check cases-check tables-check bench early own-checks picture ir-picture signoff
 

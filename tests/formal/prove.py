@@ -28,6 +28,22 @@ CHECKS = {
         # pdr stalls on the lockstep counters of the FFT stages; abc's dprove closes it
         "engine": "dprove",
     },
+    "divider_read": {
+        "top": "sbst_fit",
+        "sources": ["divider_read_check.sv"],
+        "variant": None,
+        # the cordic's outputs become free, which only widens what the sequencing sees
+        "script": ["cutpoint w:cordic_x w:cordic_y w:cordic_z"],
+    },
+    "divider_pair": {
+        "top": "divider_pair_check",
+        "sources": ["divider_pair_check.sv"],
+        "variant": "sbst_divider",
+        "script": [],
+        # a start loads every register that the quotient depends on, so 21 steps close the induction
+        "engine": "induction",
+        "depth": 21,
+    },
 }
 
 

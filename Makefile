@@ -28,7 +28,7 @@ tables-check:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
-function: model-check cases-check tables-check unit-handshake bench bench-random-start bench-interface
+function: model-check cases-check tables-check unit-handshake formal-mutants formal-selftest bench bench-random-start bench-interface
 
 # constraints and taps on the globally placed database
 early: flow-ci

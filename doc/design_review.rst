@@ -229,8 +229,8 @@ Register copies in the RTL
 --------------------------
 
 A change that declares every copied control register in the RTL, from a copy plan read off a
-placed database, and removes the flow's clone step was reviewed the same way, by a reviewer who
-got only the specification and the change. The five findings, each shown with a failing case on
+placed database, and removes the flow's clone step was reviewed the same way, with only the
+specification and the change as inputs. The five findings, each shown with a failing case on
 the change's first globally placed database (run 014), are below. The fixes are in the change's
 second plan (run 015), which is kept as ``runs/patches/register_copies.diff`` and is not in the
 design, because it misses the utilization target (``runs/016_register_copies.rst``).
@@ -288,6 +288,46 @@ design, because it misses the utilization target (``runs/016_register_copies.rst
      - The ring turns on one enable per bank and field, and only its tail select reads a bank-select copy per bit.
      - ``check-fanout`` on the globally placed database.
      - fixed in the patch: 139 clock gates after synthesis in run 015 (274 in run 014), and ``add_step_held`` is not over the limit there
+
+The third form of the change copies registers bit by bit and names each read where the logic
+is per bit (``runs/019_bit_level_copies.rst``). It was reviewed with only the specification
+and the change as inputs, and the review found two faults, RC-6 and RC-7. Both are fixed in
+``runs/patches/register_copies_bit_level.diff``, which is not in the design, because its
+second plan leaves 64 copies over the load limit. The fixes came after that plan was placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 26 22 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - RC-6
+     - serious
+     - The overlap buffer read its index copies before declaring them and
+       indexed a two-dimensional packed array with a loop variable, so
+       Icarus stopped with 14 elaboration errors and ``read_slang`` at its
+       default strictness with two. Verilator took the file, so the bench
+       and the flow did not show it, but the four-state run could not be
+       built.
+     - Declarations ahead of their first use, and the bypass select of each
+       sample bit read through a vector of its own.
+     - The RTL side of ``make sim-four-state``, which builds the top with
+       Icarus.
+     - pass: the RTL side of the four-state run builds with Icarus and passes 10 of 10 on the patch
+   * - RC-7
+     - serious
+     - Every copy of the ring's bank select took its next state from copy
+       0, so with 42 copies that copy drove 42 loads beyond its planned
+       reads, which the plan counted as loads on no site and spread over
+       all copies.
+     - Each copy toggles itself. The copies stay equal, since they share
+       reset and enable.
+     - ``check-fanout`` on a placed database of the fixed RTL.
+     - fixed in the patch; not placed
 
 One point raised in the first review was not a fault. The 64x64 register file
 has a 64-bit write mask, so one sample of a two-sample word can be written

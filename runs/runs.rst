@@ -380,3 +380,33 @@ stage did not produce the figure.
      - none; DRC, LVS and router rules pass
      - 12,538 placed (85,860 cells)
      - 018_high_sum_run.rst
+   * - register copies at bit-level read sites, first plan (from 8c0fbc3's placement)
+     - 7fce8d5 (branch, ``runs/patches/register_copies_bit_level.diff`` holds the second plan)
+     - placement; equiv passes on ``3_place.odb``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 10,506 standard cells (77,220 cells); utilization 54.1% at the floorplan; fan-out 98 loads, fails
+     - 019_bit_level_copies.rst
+   * - register copies at bit-level read sites, second plan (from the first plan's placement)
+     - 8c14923 (branch)
+     - placement; rtl and equiv pass on ``3_place.odb``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,291 (77,923 cells); utilization 54.6% at the floorplan; fan-out 38 loads (64 over), fails
+     - 019_bit_level_copies.rst
+   * - second plan with the read tree cut again and the review fixes
+     - 75db56c (branch, ``runs/patches/register_copies_bit_level.diff``)
+     - placement; rtl and equiv pass on ``3_place.odb``
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 12,330; utilization 54.8% at the floorplan; fan-out 36 loads (52 over), fails
+     - 019_bit_level_copies.rst

@@ -36,7 +36,8 @@ The patch starts from the second attempt's patch and changes its form in five pl
 hold another key's copies, so that a copy which the source database does not show counts one
 load, and for the second plan it sets each copy's own hold path aside and, given the package
 that built the database (``--current``), counts each load only against the entries that take
-its copy.
+its copy. The second plan shares at most 18 loads to a copy instead of 20, leaving four of the
+24 for resynthesis beside the scan input and the hold path.
 
 Gate at the floorplan
 ---------------------

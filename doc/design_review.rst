@@ -292,8 +292,9 @@ design, because it misses the utilization target (``runs/016_register_copies.rst
 The third form of the change copies registers bit by bit and names each read where the logic
 is per bit (``runs/019_bit_level_copies.rst``). It was reviewed with only the specification
 and the change as inputs, and the review found two faults, RC-6 and RC-7. Both are fixed in
-``runs/patches/register_copies_bit_level.diff``, which is not in the design, because its
-second plan leaves 64 copies over the load limit. The fixes came after that plan was placed.
+``runs/patches/register_copies_bit_level.diff``, which is not in the design, because every
+plan of it left copies over the load limit (64 after the second plan, 15 after the fourth in
+``runs/021_copy_plans_three_and_four.rst``). The fixes came after the second plan was placed.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +328,7 @@ second plan leaves 64 copies over the load limit. The fixes came after that plan
      - Each copy toggles itself. The copies stay equal, since they share
        reset and enable.
      - ``check-fanout`` on a placed database of the fixed RTL.
-     - fixed in the patch; not placed
+     - fixed in the patch; no ring role copy is among the copies over the limit on the third and fourth plans' placed databases
 
 One point raised in the first review was not a fault. The 64x64 register file
 has a 64-bit write mask, so one sample of a two-sample word can be written

@@ -410,3 +410,23 @@ stage did not produce the figure.
      - \-
      - 12,330; utilization 54.8% at the floorplan; fan-out 36 loads (52 over), fails
      - 019_bit_level_copies.rst
+   * - third plan of the bit-level copies, from the patch's own database
+     - branch, the run 019 patch with the package that ``make copy-plan`` makes from its database
+     - placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - not kept; utilization 54.8% at the floorplan; fan-out 46 loads (27 over), fails
+     - 021_copy_plans_three_and_four.rst
+   * - fourth plan, each read at its larger load on two databases
+     - branch, ``runs/patches/register_copies_fourth_plan.diff``
+     - placement; rtl and equiv pass on ``3_place.odb``
+     - -30.9
+     - -316.8
+     - \-
+     - \-
+     - \-
+     - 12,519; utilization 55.7% at the floorplan; fan-out 33 loads (15 over), fails
+     - 021_copy_plans_three_and_four.rst

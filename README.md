@@ -32,9 +32,10 @@ Open items:
 - **Equivalence with the RTL** (rtl, `tool:`). No clone copy is paired and 11,207 of 12,113
   registers differ; `make check-folded` proves all 11,987 (`runs/018_high_sum_run.rst`).
 - **Register copies in the RTL**, which would close both rows, did not land after three
-  attempts. The latest, at bit-level read sites, passed both comparisons at placement with
-  54.6% utilization at the floorplan, but its second plan left 64 copies over 24 loads (52
-  once the FIFO read tree was cut again), so the clone step stays (`runs/019_bit_level_copies.rst`).
+  attempts. The last, at bit-level read sites, ended after four plans: the fourth passed both
+  comparisons at placement (13,538 registers) at 55.7% utilization, but left 15 copies over 24
+  loads (largest 33), since synthesis folds and shares the table and read-tree logic differently
+  with each plan. The clone step stays (`runs/021_copy_plans_three_and_four.rst`).
 - **Pipeline balance** (DR-10). 415.3 ps spread against 120 ps in run 018, after three
   attempts; the x1 Booth-digit flip-flops and placement noise limit it (`runs/007_release.rst`).
 - **Lead beyond the source rule.** No status bit reports a stream stopped by a lead of more

@@ -11,7 +11,9 @@ the third plan, so the register copies are not on ``main``, the clone step and `
 check-folded`` stay, and release 1.0 stays the release. The two plans are kept as
 ``runs/patches/register_copies_fourth_plan.diff``, which applies on top of
 ``runs/patches/register_copies_bit_level.diff`` (both with ``git apply`` on the commit that adds
-this record). No clock tree, routing or sign-off run was made from either plan.
+this record), with the proofs of ``tests/formal`` written again for it in
+``runs/patches/register_copies_formal.diff``. No clock tree, routing or sign-off run was made
+from either plan.
 
 Third plan
 ----------
@@ -163,15 +165,44 @@ The workload run reads 128 cycles a block and a latency of 386. Coverage is 99.4
 same counts and coverage. The draw on this RTL has survivors 1 (a core reset copy stuck at 1 on
 the reset of one accumulation-length bit in the control), 4 (an ``advance`` copy stuck at 1 on
 the upper buffer's bypass sample register), 25 and 97 (the divider counter, as 24 and 99 on
-``main``); the third plan's draw had the same four, with 98 for 97. None of them was analysed
-to the end. The scan-enable survivor of the patch's draw is not among them.
-``make formal-mutants`` and ``make formal-selftest`` fail on this RTL, because the proofs
-instantiate the control and the other units with their ports on ``main``; they were not
-written again for it.
+``main``); the third plan's draw had the same four, with 98 for 97. The scan-enable survivor
+of the patch's draw is not among them. ``main``'s ``make formal-mutants`` and ``make
+formal-selftest`` fail on this RTL (last line above), because its proofs instantiate the
+control and the other units with their ports on ``main``.
+
+Proofs on the copied RTL
+------------------------
+
+The proofs of ``tests/formal`` were written again for this RTL and are kept as
+``runs/patches/register_copies_formal.diff``, which changes only ``tests/formal`` and applies
+after the two patches above. Every reset, ``advance`` and first-flag copy is driven from one
+signal, the variant patches express the same mutants on the changed units, and ``first_flag``
+also proves that the ``advance`` copies and the forward FFT's first-flag copies never differ.
+On the fourth plan's RTL::
+
+   make formal-mutants: 7 of 7 proofs PASS
+   make formal-selftest: 8 of 8 bad inputs FAIL, as expected
+   real 13m13s (beside other jobs)
+
+The divider proofs cover survivors 25 and 97. No mutant of this draw removes the reset of the
+assembly's ``aligned`` register, so ``first_flag`` and ``assembly_reset`` stand as proofs of
+a property. Two new proofs cover survivor 4, whose variant loads all 24 bits of the upper
+buffer's bypass sample register in every cycle. Each bit feeds only its own read bit, so the
+variant covers a mutant on any of its bits. ``stall_phase`` proves by induction that
+``advance`` stays high after an advancing cycle at slot position 0, and ``bypass_hold`` that
+the buffer and the variant give the same read data, given that fact and a second one: a read
+through the bypass happens only at slot position 0. The second fact is assumed, not proved.
+An induction proof of it was tried and one of its helper invariants still failed, so survivor
+4 is proved only up to that assumption. A probe simulation of the twelve bench runs on the
+third plan showed bypass reads only at slot position 0 and no stall right after one. The
+self-tests of the two new proofs use a bounded search and fail on a read that ignores its
+window and on invalid blocks written to the output FIFO. The second fails on a helper
+invariant at step 69, not on the main assertion. Survivor 1 was not analysed.
 
 Not done
 --------
 
 No clock tree, routing, ECO or sign-off run was made from either plan, and the gate-level,
 scan-shift and four-state runs did not run on them. The third plan's synthesis report was not
-kept, and rtl and equiv did not run on its database.
+kept, and rtl and equiv did not run on its database. The mutants check was not run again after
+the proofs were written, since they change only ``tests/formal``.

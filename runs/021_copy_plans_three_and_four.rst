@@ -4,8 +4,8 @@ Third and fourth copy plans of the bit-level register copies
 The third attempt at declaring every register copy in the RTL (``runs/019_bit_level_copies.rst``)
 stopped after two plans with 52 copies over 24 loads. This run made the third plan from the
 patch's own globally placed database, and then one more plan after finding where the third one
-went wrong. Both plans pass the utilization gate and both comparisons at placement with no clone
-step, and both fail the own fan-out check: the third plan with 27 copies over 24 loads (largest
+went wrong. Both plans pass the utilization gate, the fourth also both comparisons at placement
+with no clone step, and both fail the own fan-out check: the third plan with 27 copies over 24 loads (largest
 46) and the fourth with 15 (largest 33). The bound of this attempt was one round of fixes after
 the third plan, so the register copies are not on ``main``, the clone step and ``make
 check-folded`` stay, and release 1.0 stays the release. The two plans are kept as

@@ -53,6 +53,10 @@ foreach feed $feeds {
     puts "clock tree: [$inst getName] fed from [$net getName]"
 }
 
+# scan chains stitched again by clock group, now that the gate copies and leaf trees exist
+source $::env(PROJECT_DIR)/flow/scan_restitch.tcl
+estimate_parasitics -placement
+
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/sorong_bst_func.sdc

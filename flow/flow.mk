@@ -13,7 +13,7 @@ FLOORPLAN_INPUTS = flow/setup.tcl flow/pins.tcl flow/scan_insert.tcl flow/floorp
 GLOBAL_PLACE_INPUTS = flow/clone.tcl flow/scan_stitch.tcl scripts/control_registers.txt
 PLACE_INPUTS = flow/place_finish.tcl
 CTS_INPUTS = flow/config_late.mk flow/clock.tcl flow/clock_trunk.tcl flow/clock_trim.tcl flow/clock_after.tcl \
-	flow/clock_report.tcl
+	flow/clock_report.tcl flow/scan_restitch.tcl
 GROUTE_INPUTS = flow/route_after.tcl
 ROUTE_INPUTS =
 ECO_INPUTS = flow/eco_extract.tcl flow/eco_route.tcl

@@ -12,7 +12,7 @@ CHECK_TIMING = --liberty $(CHECK_LIBERTY) \
 	--rcx-rules $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	$(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 
-.PHONY: check-clock check-vt check-stages check-fanout check-utilization check-own-all check-own-selftest
+.PHONY: check-clock check-vt check-stages check-fanout check-utilization check-scan-order check-own-all check-own-selftest
 
 # targets the sign-off command does not measure
 check-clock:
@@ -30,7 +30,11 @@ check-fanout:
 check-utilization:
 	$(CHECK_PYTHON) scripts/check_utilization.py --floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_PLACED)
 
-check-own-all: check-clock check-vt check-stages check-fanout check-utilization
+# chains stitched by clock group after the tree (flow/scan_restitch.tcl)
+check-scan-order:
+	$(CHECK_PYTHON) scripts/check_scan_order.py $(CHECK_DATABASE)
+
+check-own-all: check-clock check-vt check-stages check-fanout check-utilization check-scan-order
 
 # The sign-off command's two comparisons, with the RTL and with the synthesized netlist, on the
 # final database with each register copy of the clone step folded into its original. They stand
@@ -91,6 +95,8 @@ check-own-selftest:
 	@$(call expect_fail,vt,scripts/check_vt_share.py $(CHECKS_BUILD)/bad_slvt.odb)
 	@$(call expect_fail,stages,scripts/check_stage_slack.py $(CHECKS_BUILD)/bad_stage.odb $(CHECK_TIMING) --max-spread-ps 10000)
 	@$(call expect_fail,fanout,scripts/check_control_fanout.py $(CHECKS_BUILD)/bad_loads.odb)
+	@$(call expect_fail,scan_order,scripts/check_scan_order.py $(CHECK_PLACED))
+	$(CHECK_PYTHON) scripts/check_scan_order.py --selftest $(CHECK_DATABASE)
 	@grep -Eq '^over the limit: u_forward_fft\.u_stage1\.(real|imag)_(output|feedback)_(plus|minus)' \
 		$(CHECKS_BUILD)/selftest_fanout.log || \
 		{ echo "self-test fanout: the select flop with loads behind an inverter is not over the limit"; exit 1; }

@@ -310,10 +310,19 @@ Scan
 In shift mode ``scan_en`` is 1, both clocks run at 100 MHz, every clock gate is
 open, and the eight chains shift from ``scan_in[i]`` to ``scan_out[i]``. Each
 chain starts and ends at a BUFx2 port buffer. Chains 0 to 6 hold the clk_core
-registers in seven strips from west to east, and chain 7 holds the pclk
-registers, so no chain changes clock and none needs a lockup latch. A chain
-runs from each register's QN to the next one's SI, so the data is inverted at
-every register. The register files are not on the chains.
+registers and chain 7 holds the pclk registers, so no chain changes clock and
+none needs a lockup latch. A chain runs from each register's QN to the next
+one's SI, so the data is inverted at every register. The register files are not
+on the chains.
+
+The chains are stitched twice. At placement they follow position; once the
+clock tree is built they are stitched again by clock group (the clock gate or
+ungated trunk buffer that feeds a register) and, inside a group, by the leaf net
+of the tree, in a nearest-neighbour order. The clk_core tour is then cut into
+seven chains of equal length, so a chain crosses from one group to the next
+only at a group's end, and no chain ends on a synchronizer's first stage.
+Neighbours on one leaf net see almost the same clock arrival, which is what
+keeps the shift paths' hold repair small.
 
 .. list-table::
    :header-rows: 1

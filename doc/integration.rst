@@ -10,8 +10,10 @@ is not signed off, and the items that are still open are listed at the end of
 this document.
 
 Every figure below names the run that made it. Figures marked release come
-from the ``make signoff`` run of release 1.0 (commit 12dceb8,
-``runs/013_four_state_remedy_run.rst``), whose flow ran from a clean clone of
+from the ``make signoff`` run of release 1.1 (commit 3edb97f, run 022,
+``runs/022_release_1_1.rst``) in a clean clone. Figures marked release 1.0 come
+from the ``make signoff`` run of commit 12dceb8
+(``runs/013_four_state_remedy_run.rst``), whose flow ran from a clean clone of
 22f0409. Figures marked run 007 come from the ``make signoff`` run of commit
 743b100 (``runs/007_release.rst``), an earlier release record that release 1.0
 supersedes. Figures marked closure come from the ``make signoff`` run of commit
@@ -103,9 +105,9 @@ Clock entry and the block's clock tree
 where the chip's clock spine ends. The block's tree starts at the pin. Since
 commit 150076d, which came after run 005, a BUFx16f buffer (``clkbuf_entry``)
 stands 1 um north of the pin. Since commit 8a3a468 it drives a scripted trunk
-to a buffer at the register centroid, with 27 taps over 16 regions in the
-release, below which the tree builder grows the region trees under the 167
-region copies of the clock gates. The register
+to a buffer at the register centroid, with 28 taps over 16 regions in the
+release, below which the tree builder grows the region trees under the 180
+region copies of the 106 clock gates. The register
 files are clocked from buffers of their own next to their pins.
 
 The spine must end at this pin, and the chip must not drive ``clk_core`` at any
@@ -128,24 +130,24 @@ port registers within 5% of the period (44.5 ps) of it.
      - Run
    * - Insertion delay, latest register, extracted parasitics
      - 350 ps
-     - 299.1 ps (405.1 ps in run 005)
+     - 304.3 ps (299.1 ps in release 1.0, 405.1 ps in run 005)
      - release
    * - Mean register arrival, extracted parasitics
      -
-     - 259.0 ps (208.7 ps at TT, 182.4 ps at FF)
+     - 264.8 ps (214.0 ps at TT, 187.5 ps at FF)
      - release
    * - Skew, latest minus earliest register
      - 80 ps
-     - 39.8 ps (61.3 ps in run 005)
+     - 40.9 ps (39.8 ps in release 1.0, 61.3 ps in run 005)
      - release
    * - Port registers from the mean arrival
      - 44.5 ps
-     - 12.8 ps
+     - 12.4 ps
      - release
    * - Clock slew
      -
      - 36.3 ps at TT
-     - release
+     - release 1.0
 
 ``pclk`` enters at x = 52.428 um on the south edge, at the west end of the APB
 group. Its tree serves the 547 registers of the pclk domain (release) near
@@ -342,6 +344,9 @@ keeps the shift paths' hold repair small.
      - run 007, final netlist, traced and shifted by the scan shift simulation
    * - 0 to 6 (clk_core), 7 (pclk)
      - 1,710 (chains 0, 2 and 4) or 1,711 (chains 1, 3, 5 and 6), and 547
+     - release 1.0, final netlist, traced and shifted by the scan shift simulation
+   * - 0 to 6 (clk_core), 7 (pclk)
+     - 1,708 (chains 0 to 5) or 1,709 (chain 6), and 547, in clock-group order
      - release, final netlist, traced and shifted by the scan shift simulation
 
 
@@ -379,7 +384,7 @@ Power and supply
    * - Power at TT in func, activity of the bench's sustained workload run,
        extracted parasitics, register files at 3 mW each
      -
-     - 106.9 mW (105.9 mW in run 007, 103.9 mW in run 005)
+     - 106.3 mW (106.9 mW in release 1.0, 105.9 mW in run 007, 103.9 mW in run 005)
      - release
    * - Static IR drop on VDD
      - 3%
@@ -393,7 +398,8 @@ Power and supply
 The drop is highest at the 32x46 register file of the forward FFT's first
 stage, which takes its 3 mW through its own supply pins
 (``doc/images/ir_drop_run013.png``, written by ``scripts/ir_map.py`` from
-the release run's drop files with the commands of ``make ir-picture``, under
+release 1.0's drop files, not drawn again for release 1.1, whose drop figures
+are the same with the commands of ``make ir-picture``, under
 this file name). The standard cells stay under 9.3 mV on either rail, with
 their worst point near x = 21 um, y = 97 um (a hold buffer). In run 007 the two 32x46 register files read 3.69% and 3.70%
 (``doc/images/ir_drop_release.png``), and the gaps between the register-file
@@ -429,14 +435,15 @@ wrapper that instantiates the block, and the SPEF and SDC in OpenSTA on the
 netlist. It also compares each Liberty's port setup, hold and clock-to-output
 figures with the block's own timing at the same corner. In the release every
 read-back passed (``views-check: PASS, 0 problems``), and at SS the Liberty's
-setup and hold figures were 21 to 67 ps and its output arrivals 49 to 68 ps
-optimistic against the block's own timing, because it leaves out the clock
-uncertainty, the 5% derates and the port drivers. The reset inputs, which the
-SDC times with set_max_delay, read 115 and 255 ps optimistic, because the
-model ignores the clock latency on those arcs. It holds only the latest
-clock-to-output, so the hold arrivals of the clk_core outputs are 6 to 18 ps
-late at SS (8 to 13 ps at FF), and the chip must time the block with
-propagated clocks.
+setup and hold figures were 17 to 58 ps and its output arrivals 50 to 67 ps
+optimistic against the block's own timing (``build/views/compare.txt``),
+because it leaves out the clock uncertainty, the 5% derates and the port
+drivers. The reset inputs, which the SDC times with set_max_delay, read 113 and
+259 ps optimistic, because the model ignores the clock latency on those arcs.
+It holds only the latest clock-to-output, so the hold arrivals of the clk_core
+outputs are 6 to 12 ps late at SS (9 to 12 ps at FF), and the chip must time
+the block with propagated clocks. Each Liberty view is written in a session
+with only its own corner loaded.
 
 .. list-table::
    :header-rows: 1
@@ -482,35 +489,36 @@ propagated clocks.
      - SS (0.63 V, 100 C), TT (0.7 V, 25 C), FF (0.77 V, 0 C)
    * - Latency constant
      - LATENCY register
-     - 386 cycles, read back in every bench run on the RTL and in all 48
-       gate-level runs of the final netlist of the release, after each reset
-       (387 in run 005)
+     - 386 cycles, read back in every bench run on the RTL and in the
+       gate-level runs of the final netlist of the release (gatesim, 24 of 24
+       items), after each reset (387 in run 005)
      -
 
 
 Open items
 ==========
 
-Release 1.0 is not signed off. Its ``make signoff`` run ended with SIGNOFF OPEN:
-every check passed except the two comparisons of the final netlist, and these
-items are still open for the chip:
+Release 1.1 is not signed off. Its ``make signoff`` run ended with SIGNOFF
+OPEN: every check passed except the two comparisons of the final netlist, and
+``--release`` failed on those two only. These items are still open for the
+chip:
 
-* equivalence of the final netlist with the synthesized one, where one of the
-  636 register copies of the clone step gets no partner in the sign-off
-  command's comparison and 66 registers differ behind it,
+* equivalence of the final netlist with the synthesized one, where 2 of the
+  619 register copies of the clone step get no partner in the sign-off
+  command's comparison and 104 of 12,522 registers differ behind them,
 * the equivalence of the final netlist with the RTL, which the sign-off
   command's RTL comparison does not prove because it does not pair the
   register copies that the clone step after global placement makes
-  (11,189 of 12,131 registers differ). With every copy folded into a buffer
+  (11,171 of 12,079 registers differ). With every copy folded into a buffer
   from its original, the same comparison proves every register, output and
   register-file input of the final database, and so does the comparison with
   the synthesized netlist,
-* the worst-slack spread over the pipeline stages (449.9 ps against 120 ps),
+* the worst-slack spread over the pipeline stages (417.8 ps against 120 ps),
   which costs no slack at 889 ps but leaves the ranks unbalanced,
 * the register files' typical-only timing and empty layout, which the chip
   inherits.
 
 The four-state run of the netlist, which read ``m_axis_tdata`` unknown on 60 of
-64 output beats after reset in runs 009 to 011, passes in the release, since
+64 output beats after reset in runs 009 to 011, passes in releases 1.0 and 1.1, since
 each FFT delay line delivers zero until the first block after reset has
 filled it.

@@ -150,3 +150,17 @@ present length.
 ``check-stages``
    DR-10: 449.9 ps spread over the specification's ranks on the final database of 22f0409 (lowest inverse FFT 8 at 13.6 ps, highest correction 0 at 463.5 ps; 402.0 ps for 459bfe0, 402.6 ps for f75c009, 459.8 ps for 9e3d06f, 437.3 ps for 743b100, 451.9 ps for 29f7f52, 415.3 ps for 6cc1db5 with lowest correction 1 at 10.7 ps and highest correction 0 at 426.0 ps), against 120 ps; three attempts missed it on placed trials: the forward FFT input rank removed and the BF2II swap moved (460.6 ps, in the design), the last compression level moved into stage 2 with taps stored as Booth digits (242.2 ps), and that with a narrower low add in three twiddle multipliers, the unity select registered beside the tap digits and one more level moved (232.3 ps); the x1 Booth-digit flip-flops with 21 to 23 loads cost 160 to 180 ps of clock-to-output in every first stage, and placement noise is about 120 ps; the last two are patches in runs/patches, not in the design
 
+Pending rows before release 1.1
+-------------------------------
+
+The rows of ``signoff/pending`` as they stood from run 018 until release 1.1 cut them to 400
+characters, with the rest in ``runs/022_release_1_1.rst``.
+
+``sorong_bst:equiv``
+   tool: on run 018's final database (6cc1db5) the command leaves 2 of the clone step's 619 register copies without a partner, though its help says cloned registers are handled, and 104 of 12,522 registers that read them differ; make check-folded stands in and proves all 11,885 registers with each copy folded into its original; three attempts to declare the copies in the RTL instead paired every declared copy on their placed databases but did not land: a trial of 4 registers (runs/015_register_copy_trial.rst), whole read sites (runs/016_register_copies.rst, 57.5% utilization at the floorplan, 37 copies over 24 loads) and bit-level read sites, finished after four plans (runs/019_bit_level_copies.rst, runs/021_copy_plans_three_and_four.rst: the last at 55.7%, 15 copies over 24 loads, largest 33)
+
+``sorong_bst:rtl``
+   tool: on run 018's final database (6cc1db5) the RTL comparison pairs none of the clone step's copies, though the command's help says cloned registers are handled, and 11,207 of 12,113 registers and 37 register-file inputs differ; make check-folded stands in and proves all 11,987 registers, 69 outputs and 1,082 register-file inputs with each copy folded into its original; three attempts to declare the copies in the RTL instead paired every declared copy on their placed databases but did not land: a trial of 4 registers (runs/015_register_copy_trial.rst), whole read sites (runs/016_register_copies.rst, 57.5% utilization at the floorplan, 37 copies over 24 loads) and bit-level read sites, finished after four plans (runs/019_bit_level_copies.rst, runs/021_copy_plans_three_and_four.rst: the last proved 13,538 registers at placement, at 55.7%, with 15 copies over 24 loads, largest 33)
+
+``check-stages``
+   DR-10: 415.3 ps spread over the specification's ranks on run 018's final database (6cc1db5), lowest correction 1 at 10.7 ps and highest correction 0 at 426.0 ps, against 120 ps; three attempts missed it on placed trials (runs/007_release.rst); the x1 Booth-digit flip-flops with 21 to 23 loads cost 160 to 180 ps of clock-to-output in every multiplier's first stage, and placement noise is about 120 ps; earlier figures are in runs/history.rst and the run records

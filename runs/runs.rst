@@ -430,3 +430,13 @@ stage did not produce the figure.
      - \-
      - 12,519; utilization 55.7% at the floorplan; fan-out 33 loads (15 over), fails
      - 021_copy_plans_three_and_four.rst
+   * - make signoff, release 1.1 (scan order by clock group)
+     - 3edb97f
+     - sign-off, SIGNOFF OPEN (equiv and rtl open on ``tool:`` rows); ``--release`` fails on those two rows only; folded comparisons pass
+     - +12.0 extracted, SS, func
+     - 0
+     - +8.2 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,208 placed (81,293 cells); 2,586 hold buffers (7,222 in run 018)
+     - 022_release_1_1.rst

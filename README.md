@@ -64,10 +64,10 @@ is a locked goal and the core of 198.288 x 123.930 um a goal in `signoff/sorong_
 | Latency (`FIGURE latency_cycles`, LATENCY register) | at most 448 | 386, the same in every run and after each reset, RTL and final netlist | `make signoff`, 3edb97f (bench and gatesim) |
 | Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, 3edb97f |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, 3edb97f |
-| Interface cases C-1 to C-13 | all pass | 13 of 13 | `.ci/run` (`make bench-interface`), 0dfc162 |
-| Bench from random start states | all pass | 108 of 108 | `.ci/run` (`make bench-random-start`), 0dfc162 |
+| Interface cases C-1 to C-13 | all pass | 13 of 13 | `.ci/run` (`make bench-interface`), 447bc37 |
+| Bench from random start states | all pass | 108 of 108 | `.ci/run` (`make bench-random-start`), 447bc37 |
 | Coverage, lines and branches | 90% | 99.2% and 99.0% | `make signoff`, 3edb97f |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the scan hold bench (27 of 30 by the design's bench alone, which binds at a release); 17, 24 and 99 proved equivalent by `make formal-mutants` | `.ci/run`, 0dfc162 (`runs/020_mutant_survivors.rst`) |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the scan hold bench (27 of 30 by the design's bench alone, which binds at a release); 17, 24 and 99 proved equivalent by `make formal-mutants` | `.ci/run`, 447bc37 (`runs/020_mutant_survivors.rst`) |
 | Planted faults | each caught | 3 of 3 | `make signoff`, 3edb97f |
 | Cells after synthesis | nearest 50,000 by N | 75,024 (81,293 placed) | `make signoff`, 3edb97f |
 | Setup, func, SS / TT / FF | no violation | +12.0 / +181.2 / +262.9 ps | `make signoff`, 3edb97f |
@@ -129,8 +129,8 @@ lock,design,bench,coverage,mutants`, the twelve bench runs from random start sta
 interface-case runs (`make bench-interface`), the flow
 through global placement with its constraint, macro and supply checks, the floorplan and scan
 check with its self-test, and `signoff run --early` on the globally placed database. `.ci/run`
-installs make, Python 3 and NumPy when they are missing. A clean clone of commit 0dfc162
-passed `.ci/run` with an empty `HOME` in 17 minutes (999 s), within the 20-minute aim, with
+installs make, Python 3 and NumPy when they are missing. A clean clone of commit 447bc37
+passed `.ci/run` with an empty `HOME` in 17 minutes (1,021 s), within the 20-minute aim, with
 nothing else running; the flow through global placement and the mutants check are most of it.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:

@@ -18,9 +18,11 @@ on the east edge, APB and scan on the south edge.
 
 Release 1.1 is commit 3edb97f, signed off by `make signoff` in a clean clone with an empty
 `HOME` (run 022, `runs/022_release_1_1.rst`), and the targets table below gives its figures.
-Its verdict is **SIGNOFF OPEN**, so the design is **not signed off**: 27 of the command's checks
-pass, its two comparisons of the final netlist stay open on `tool:` rows with the own check
-`make check-folded` standing in for both, and `--release` fails on those two rows only. The RTL,
+Its verdict is **SIGNOFF OPEN**, so the design is **not signed off**: 26 of the command's checks
+pass (record is not applicable in the run that writes the figures), its two comparisons of the
+final netlist stay open on `tool:` rows with the own check `make check-folded` standing in for
+both, and `--release` on the same database passes 27 (record included) and fails on those two
+rows only. The RTL,
 the bench and its cases are those of run 018. The scan chains are stitched again after the clock
 tree by clock group, which against run 018 takes the hold buffers from 7,222 to 2,586, the cell
 area from 12,537.5 to 12,208.1 um2 and the power at TT from 106.37 to 106.29 mW.

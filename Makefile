@@ -8,6 +8,8 @@ include scripts/checks.mk
 include tests/sim/sim.mk
 include tests/units/units.mk
 include tests/formal/formal.mk
+include eco/eco.mk
+include eco/bench.mk
 
 .PHONY: all ci function model-check cases-check tables-check bench early own-checks picture ir-picture signoff
 

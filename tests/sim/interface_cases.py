@@ -6,7 +6,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from random_start import REPOSITORY, build
+from random_start import BENCH, REPOSITORY, build
 
 SUMMARY = re.compile(r"^(\w+): (\d+) beats taken, stream at (\d+) of (\d+), .*, (\d+) errors$")
 MATCHED = re.compile(r"^\w+: output and status match (outcome \d+ of \d+)$")
@@ -81,16 +81,19 @@ def main():
     parser = argparse.ArgumentParser(description="The interface document's cases as bench runs on the RTL.")
     parser.add_argument("--rtl", default=str(REPOSITORY / "rtl"))
     parser.add_argument("--macros", default=str(REPOSITORY / "rtl" / "macros"))
+    parser.add_argument("--bench", default=str(BENCH), help="bench file, its module named as the file")
     parser.add_argument("--build", required=True)
     parser.add_argument("--cases", default="all", help="all, or case names such as C-1,C-8")
+    parser.add_argument("--extra-cases", default="", help="more cases of that bench, such as C-14=lead_no_stop")
     parser.add_argument("--stall-seeds", default="1,2,3,4,5,6,7,8",
                         help="source and sink seeds of C-9, each a run of its own")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     arguments = parser.parse_args()
 
-    chosen = [case for case in CASES if arguments.cases == "all" or case[0] in arguments.cases.split(",")]
-    unknown = set(arguments.cases.split(",")) - {case[0] for case in CASES} - {"all"}
+    known = CASES + tuple(tuple(item.split("=", 1)) for item in arguments.extra_cases.split(",") if "=" in item)
+    chosen = [case for case in known if arguments.cases == "all" or case[0] in arguments.cases.split(",")]
+    unknown = set(arguments.cases.split(",")) - {case[0] for case in known} - {"all"}
     if unknown or not chosen:
         print(f"FAIL unknown cases {sorted(unknown)}" if unknown else "FAIL no case chosen")
         return 1
@@ -98,7 +101,7 @@ def main():
     work = Path(arguments.build)
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
-    program, text = build(arguments.rtl, arguments.macros, work, arguments.timeout)
+    program, text = build(arguments.rtl, arguments.macros, work, arguments.timeout, Path(arguments.bench))
     if program is None:
         for case, test in chosen:
             print(f"FAIL {case} {test}: bench not built: {text}")

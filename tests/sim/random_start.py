@@ -12,18 +12,21 @@ SUMMARY = re.compile(r"^(\w+): (\d+) beats taken, stream at (\d+) of (\d+), .*, 
 TROUBLE = re.compile(r"^%Error|Assertion failed|BENCH FAIL", re.M)
 
 
-def build(rtl, macros, work, timeout):
+def build(rtl, macros, work, timeout, bench=BENCH):
     sources = sorted(Path(rtl).glob("*.sv"))
     models = sorted(Path(macros).glob("*.v"))
     if not sources or not models:
         return None, f"no RTL in {rtl} or no register-file models in {macros}"
-    program = work / "obj" / "Vsorong_bst_tb"
+    top = Path(bench).stem
+    if not Path(bench).is_file():
+        return None, f"no bench {bench}"
+    program = work / "obj" / f"V{top}"
     program.unlink(missing_ok=True)
     command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-j", "4",
                "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--x-initial", "unique", "--x-assign", "unique",
-               "--top-module", "sorong_bst_tb", "--Mdir", str(work / "obj"),
-               str(BENCH), *map(str, sources), *map(str, models)]
+               "--top-module", top, "--Mdir", str(work / "obj"),
+               str(bench), *map(str, sources), *map(str, models)]
     log = work / "build.log"
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=timeout)
@@ -33,7 +36,8 @@ def build(rtl, macros, work, timeout):
     if result.returncode != 0 or not program.is_file():
         first = re.search(r"^%Error.*", result.stdout + result.stderr, re.M)
         return None, f"verilator failed: {first[0] if first else 'no program'} (see {log})"
-    return program, f"{len(sources)} RTL files from {rtl}, {len(models)} models from {macros}"
+    text = f"{len(sources)} RTL files from {rtl}, {len(models)} models from {macros}"
+    return program, text if Path(bench) == BENCH else f"{text}, bench {bench}"
 
 
 def simulate(program, work, test, start, timeout):
@@ -69,6 +73,7 @@ def main():
     parser = argparse.ArgumentParser(description="Bench runs on the RTL from random start states.")
     parser.add_argument("--rtl", default=str(REPOSITORY / "rtl"))
     parser.add_argument("--macros", default=str(REPOSITORY / "rtl" / "macros"))
+    parser.add_argument("--bench", default=str(BENCH), help="bench file, its module named as the file")
     parser.add_argument("--build", required=True)
     parser.add_argument("--tests", default="clipped,offset_change,record,workload")
     parser.add_argument("--seeds", default="1,2,3,4,5,6,7,8")
@@ -80,7 +85,7 @@ def main():
     work = Path(arguments.build)
     work.mkdir(parents=True, exist_ok=True)
     started = time.monotonic()
-    program, text = build(arguments.rtl, arguments.macros, work, arguments.timeout)
+    program, text = build(arguments.rtl, arguments.macros, work, arguments.timeout, Path(arguments.bench))
     if program is None:
         print(f"FAIL {text}")
         print("0 passed, 1 failed")

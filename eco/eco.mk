@@ -1,0 +1,86 @@
+# Release 1.2: STATUS bit 4 (STOPPED) added as a functional ECO on release 1.1's routed
+# database. rtl/, tb/ and tests/cases/ stay release 1.1's; the change is the patch set in
+# eco/, applied to copies under build/eco.
+ECO_BUILD = $(CURDIR)/build/eco
+ECO_RTL = $(ECO_BUILD)/rtl
+ECO_FLOW_BUILD = $(ECO_BUILD)/flow
+ECO_FLOW_RESULTS = $(ECO_FLOW_BUILD)/results/asap7/sorong_bst/base
+ECO_RTL_FILES = $(sort $(wildcard rtl/*.sv)) $(wildcard rtl/macros/*.v)
+
+.PHONY: eco-rtl eco-synth
+
+# the patched RTL: a copy of rtl/ with eco/rtl.patch applied
+eco-rtl: $(ECO_RTL)/.patched
+$(ECO_RTL)/.patched: eco/rtl.patch $(ECO_RTL_FILES)
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_BUILD)
+	cp -r rtl $(ECO_RTL)
+	cd $(ECO_BUILD) && patch -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch
+	touch $@
+
+# The patched RTL through the project's synthesis script, in a flow folder of its own; its
+# netlist is files.synth of the ECO's configuration.
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(ECO_FLOW_BUILD) \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	VERILOG_FILES='$(addprefix $(ECO_RTL)/,$(notdir $(sort $(wildcard rtl/*.sv))))'
+ECO_SYNTH_INPUTS = flow/config.mk flow/orfs.mk flow/stage.sh flow/synth.tcl flow/clock_gate_map.v \
+	eco/rtl.patch $(sort $(wildcard rtl/*.sv)) constraints/sorong_bst_func.sdc
+
+eco-synth: eco-rtl
+	$(STAGE:$(FLOW_RESULTS)=$(ECO_FLOW_RESULTS)) eco_synth "" "$(ECO_ORFS) clean_synth" \
+		"$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth" $(ECO_SYNTH_INPUTS)
+
+# Registers whose next state differs, and their cones in the new netlist
+ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
+ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: eco-diff eco-patch
+
+eco-diff: eco-synth
+	test -f $(ECO_BASE_RESULTS)/1_2_yosys.v
+	mkdir -p $(ECO_BUILD)/diff
+	$(PYTHON) eco/cone_diff.py --old $(ECO_BASE_RESULTS)/1_2_yosys.v --new $(ECO_FLOW_RESULTS)/1_2_yosys.v \
+		--platform $(ECO_PLATFORM) --out $(ECO_BUILD)/diff/patch.json --tcl $(ECO_BUILD)/diff/patch.tcl \
+		--work $(ECO_BUILD)/diff/miter
+
+# The ECO on release 1.1's routed database: the patch, routed incrementally
+ECO_LAYOUT_INPUTS = eco/eco_patch.tcl eco/cone_diff.py $(ECO_BASE_RESULTS)/finish.digest
+ECO_RUN = $(ECO_ORFS) run ECO_PATCH_TCL=$(ECO_BUILD)/diff/patch.tcl ECO_REPORT=$(ECO_BUILD)/eco_report.txt
+
+eco-patch: eco-diff
+	test -f $(ECO_BASE_RESULTS)/6_final.odb
+	$(STAGE:$(FLOW_RESULTS)=$(ECO_FLOW_RESULTS)) eco_patch eco_synth "rm -f $(ECO_FLOW_RESULTS)/eco_[0-9]_*" \
+		"cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_FLOW_RESULTS)/eco_0_base.odb && \
+		 cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/eco_0_base.sdc && \
+		 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch" $(ECO_LAYOUT_INPUTS)
+
+# Parasitics and slack of the patched database; then the platform's finish on it (fill,
+# final report and GDS), as for the released database
+.PHONY: eco eco-views eco-signoff
+
+eco: eco-patch
+	$(STAGE:$(FLOW_RESULTS)=$(ECO_FLOW_RESULTS)) eco_finish eco_patch \
+		"rm -f $(ECO_FLOW_RESULTS)/eco_2_* $(ECO_FLOW_RESULTS)/5_route.* $(ECO_FLOW_RESULTS)/6_*" \
+		"$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=eco_2_extract && \
+		 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl RUN_LOG_NAME_STEM=eco_3_timing \
+			ECO_TIMING_REPORT=$(ECO_BUILD)/eco_timing.txt && \
+		 cp $(ECO_FLOW_RESULTS)/eco_1_patch.odb $(ECO_FLOW_RESULTS)/5_route.odb && \
+		 cp $(ECO_FLOW_RESULTS)/eco_1_patch.sdc $(ECO_FLOW_RESULTS)/5_route.sdc && \
+		 $(ECO_ORFS) do-finish do-gds" eco/eco_extract.tcl eco/eco_timing.tcl
+
+# views and sign-off of the ECO's database, with the project's own checks on it
+ECO_CHECKS = FLOW_RESULTS=$(ECO_FLOW_RESULTS) SIGNOFF_CONFIG=signoff/sorong_bst_eco.toml \
+	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb CHECK_PLACED=$(ECO_FLOW_RESULTS)/6_final.odb \
+	CHECKS_BUILD=$(ECO_BUILD)/checks VIEWS_DIR=$(ECO_BUILD)/views RTL_DIR=$(ECO_RTL) SIM_BUILD=$(ECO_BUILD)/sim
+
+eco-views: eco
+	$(MAKE) --no-print-directory views-write $(ECO_CHECKS)
+
+eco-signoff: eco-views
+	status=0; \
+	$(MAKE) --no-print-directory views-check $(ECO_CHECKS) || status=1; \
+	signoff run signoff/sorong_bst_eco.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks $(ECO_CHECKS) CHECK_SPEF=$(ECO_BUILD)/views/sorong_bst_slow.spef || status=1; \
+	exit $$status

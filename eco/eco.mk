@@ -38,7 +38,7 @@ ECO_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 .PHONY: eco-diff eco-patch
 
-eco-diff: eco-synth
+eco-diff: eco-synth flow-synth
 	test -f $(ECO_BASE_RESULTS)/1_2_yosys.v
 	mkdir -p $(ECO_BUILD)/diff
 	$(PYTHON) eco/cone_diff.py --old $(ECO_BASE_RESULTS)/1_2_yosys.v --new $(ECO_FLOW_RESULTS)/1_2_yosys.v \
@@ -49,7 +49,7 @@ eco-diff: eco-synth
 ECO_LAYOUT_INPUTS = eco/eco_patch.tcl eco/cone_diff.py $(ECO_BASE_RESULTS)/finish.digest
 ECO_RUN = $(ECO_ORFS) run ECO_PATCH_TCL=$(ECO_BUILD)/diff/patch.tcl ECO_REPORT=$(ECO_BUILD)/eco_report.txt
 
-eco-patch: eco-diff
+eco-patch: eco-diff flow-finish
 	test -f $(ECO_BASE_RESULTS)/6_final.odb
 	$(STAGE:$(FLOW_RESULTS)=$(ECO_FLOW_RESULTS)) eco_patch eco_synth "rm -f $(ECO_FLOW_RESULTS)/eco_[0-9]_*" \
 		"cp $(ECO_BASE_RESULTS)/6_final.odb $(ECO_FLOW_RESULTS)/eco_0_base.odb && \

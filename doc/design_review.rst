@@ -330,6 +330,138 @@ plan of it left copies over the load limit (64 after the second plan, 15 after t
      - ``check-fanout`` on a placed database of the fixed RTL.
      - fixed in the patch; no ring role copy is among the copies over the limit on the third and fourth plans' placed databases
 
+Stop flag
+---------
+
+Release 1.2 adds STOPPED (STATUS bit 4) as a functional ECO on the routed database of release
+1.1, with the RTL change kept in ``eco/rtl.patch``. The cases below were worked through the
+change with the specification, the interface document and the patch as inputs. None of the
+tests that cover them has been run on the change yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 28 26 22 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+     - Result
+   * - ST-1
+     - serious
+     - A source faster than the pipeline (workload) keeps a buffer at 127
+       samples while pairs are read, and a slow sink (backpressure) holds
+       ``s_axis_tready`` low while ``advance`` is low. A flag set from
+       ``s_axis_tready`` low or from a full buffer alone reads 1 in both
+       runs, although the stream goes on.
+     - The flag is tested only at slot starts, and only a slot start that
+       issues a bubble pair beside a buffer at 127 or 128 samples counts.
+       Within the source rule that takes a lead of at least 33 + off samples,
+       so it does not occur, and backpressure only holds the slot counter.
+     - The interface cases and random-start runs on the patched RTL, in which
+       each case but lead_beyond checks STOPPED at 0 throughout.
+     - not run yet
+   * - ST-2
+     - serious
+     - From the core taking a record start until the buffers are emptied,
+       ``s_axis_tready`` is low while buffered pairs are still issued, and
+       after the emptying pair 0 waits for 64 - off samples of each band, so
+       bubble pairs follow while the source refills the buffers. A flag set
+       from bubbles with ``s_axis_tready`` low reads 1 at every record start.
+     - The slot start that empties the buffers is no candidate and clears
+       the flag. While pair 0 waits, a full buffer beside a short window
+       takes a lead of 64 + off samples, which is a stop.
+     - The interface cases and random-start runs on the patched RTL (record,
+       record_twice, record_offset, record_apb_reset and record_core_reset
+       check STOPPED at 0). The ECO bench's lead_beyond run, 0 after the
+       record start that ends its first stop.
+     - not run yet
+   * - ST-3
+     - serious
+     - A flag passed to pclk through a separate synchronizer reaches its
+       shadow at another time than the bundle, so a STATUS read mixes
+       STOPPED with TAPS_VALID, FIT_REJECTED and LATENCY_VALID of another
+       transfer, against the rule that every status register comes from one
+       bundle (interface document, Where requests meet). The crossing is
+       also one that the sign-off configuration does not declare.
+     - The flag is bit 265 of the status bundle, loaded with the other
+       fields into the held bundle and taken on the synchronized request,
+       with no synchronizer of its own. The bundle is 266 bits wide.
+     - Signoff run signoff/sorong_bst_eco.toml (crossings, with the qualified
+       scheme from ``u_status_sync.send_bundle`` to
+       ``u_status_sync.status_bundle``, gatesim, mutants). The handshake unit
+       bench, no status bundle torn.
+     - not run yet
+   * - ST-4
+     - minor
+     - A core reset during a stop clears the flag at the fifth clk_core edge,
+       but the status registers keep their values until the first status
+       transfer after the reset, at least 64 clk_core cycles after the domain
+       leaves reset. A read right after the reset still shows STOPPED at 1.
+     - None in the RTL. The interface document bounds the time to that
+       transfer, and the integration notes tell software to read STOPPED
+       only after it.
+     - The ECO bench's lead_beyond run, whose second stop ends with a core
+       reset and must read 0 within that bound.
+     - not run yet
+   * - ST-5
+     - minor
+     - ``presetn`` during a stop returns the status registers to 0, so
+       STOPPED reads 0 until the next status transfer although the stream is
+       still stopped, and a poll in that time misses the stop.
+     - None in the RTL. The next transfer shows 1 again, because the stop
+       goes on and the default offsets that the reset sends cannot complete a
+       short window. The flag is a level, so the next poll finds it, and the
+       integration notes tell software to wait until ACTIVE_CONFIG is
+       non-zero.
+     - None of the runs named here puts ``presetn`` inside a stop. The ECO
+       bench's lead_beyond run covers it once one of its stops has one.
+     - not covered yet
+   * - ST-6
+     - serious
+     - The beat that brings the leading band to 127 held samples is accepted
+       at edge A and the beat that completes the lagging window at A + 1.
+       The free count shows the full buffer to a slot start at A + 2, but the
+       window check shows the completed window only from A + 4, so a slot start at A + 2 or A + 3
+       issues a bubble beside a full buffer, and pair n starts at the next
+       slot start. A flag set at one such slot start reads 1 for a lead that
+       does not stop the stream.
+     - The flag is set only at the second candidate in a row. The next slot
+       start is 128 advancing cycles later, when all beats accepted up to the
+       first have reached both checks.
+     - The ECO bench's lead-without-stop case, with its completing beat at
+       A + 1 and a slot start at A + 2 or A + 3. The mutants of signoff run
+       signoff/sorong_bst_eco.toml, where a flag set at one candidate is
+       caught only by that timing.
+     - not run yet
+   * - ST-7
+     - serious
+     - The change adds three clk_core flip-flops (``u_control.stop_seen``,
+       ``u_control.stream_stopped`` and ``u_status_sync.send_bundle[265]``)
+       and one pclk flip-flop (``u_status_sync.status_bundle[265]``) to a
+       database whose chains are stitched by clock group. Left off the
+       chains they are not tested, and on a chain of the other clock or away
+       from their clock group they make a chain change clock or break the
+       order that keeps the hold repair of the shift paths small.
+     - Each new flip-flop is stitched into a chain of its own clock, next to
+       registers of the same clock group, and the clk_core chains stay within
+       5% of each other in length.
+     - make sim-scan-shift and make check-scan-order on the ECO database,
+       each chain shifted at its new length and the order checked by clock
+       group.
+     - not run yet
+   * - ST-8
+     - minor
+     - Raising the lagging band's offset during a stop completes its window,
+       and pairs stream again. A flag cleared only by a record start or a
+       core reset would read 1 from then on.
+     - A slot start that issues a valid pair clears the flag, so it falls at
+       the slot start of the first pair after the offset is applied.
+     - None of the runs named here ends a stop with an offset write. The ECO
+       bench's lead_beyond run covers it once one of its stops ends that way.
+     - not covered yet
+
 One point raised in the first review was not a fault. The 64x64 register file
 has a 64-bit write mask, so one sample of a two-sample word can be written
 alone.

@@ -288,8 +288,8 @@ Configuration and status crossings
 
 The two clocks meet only in two four-phase handshakes. Configuration (85 bits
 with both offsets, K, FIT_ENABLE, both thresholds and the record start
-request) crosses from pclk to clk_core, and status (265 bits) from clk_core to
-pclk.
+request) crosses from pclk to clk_core, and status (266 bits, 265 in release
+1.1) from clk_core to pclk.
 Each side holds its bundle in a register that no reset clears, raises a
 request, and the other side takes the bundle on a rising request seen through
 a two-flop synchronizer and answers with an acknowledge through another. The
@@ -304,6 +304,40 @@ The constraints bound every path between the clocks to one clk_core period
 configuration names the two reset synchronizers, the four handshake
 synchronizers and the two held bundles as the block's crossings. The chip
 needs no constraint of its own between pclk and clk_core for this block.
+
+
+Stopped stream
+==============
+
+A source that leads one band over the other by more than the specification's
+31 samples can stop the stream. ``s_axis_tready`` then stays low, no pair
+starts, and the block waits for software. From release 1.2 on, STOPPED (STATUS
+bit 4) reads 1 during such a stop. In release 1.1 the bit reads 0, and a stop
+shows only as PAIR_COUNT standing still while BUBBLE_COUNT rises and the
+source has beats to send. Software polls STOPPED, or watches the two counts,
+and then ends the stop in one of two ways.
+
+* It writes RECORD_START (CONTROL bit 1). The core empties both buffers at the
+  first slot start after it takes the request, the samples of the unfinished
+  windows are dropped, and ``s_axis_tready`` returns. The beat that the source
+  holds at the port is accepted as sample 0 of its band in the new record,
+  because AXI4-Stream does not let the source withdraw it, so the source must
+  count that beat as the first of the new record. STOPPED reads 0 once
+  RECORD_PENDING has returned to 0.
+* It resets the core with ``core_rst_n``. The stream starts again from sample
+  0 of both bands with the configuration held in the register file. The
+  source holds ``s_axis_tvalid`` low during the reset, so it chooses the first
+  beat of the new record itself. STOPPED reads 1 until the first status
+  transfer after the reset, within about 105 ns after ``core_rst_n`` rises,
+  so software reads it only after that.
+
+While ``advance`` stays high, STOPPED reads 1 at most about 330 ns after the
+last beat accepted before the stop (about 360 ns when a synchronizer flop
+resolves late), and 0 at most about 100 ns (130 ns) after the slot start that
+ends it. A sink that holds the output FIFO full lengthens both. The Sorong-BST
+interface document derives these bounds in section Lead beyond the rule. After
+``presetn`` the status registers read 0 until the next status transfer, so a
+STOPPED of 0 read then means nothing until ACTIVE_CONFIG reads non-zero again.
 
 
 Scan

@@ -181,13 +181,18 @@ band to 127 held samples is accepted, ``s_axis_tready`` stays high until the
 next edge, which can still accept one beat of either band, and is low from then
 on until the read of a pair frees entries. If one band then holds 127 or 128
 samples and the other band still lacks a sample of the window of pair n, no
-pair can start and no entry is freed, so the stream stops. That takes a lead
-of at least 33 + off samples while pair 1 or a later pair waits, and 64 + off
-samples while pair 0 waits, where off is the lagging band's offset. A source
-that never leads by more than 32 samples therefore never stops the stream, and
-the rule above keeps one sample in hand. A larger lead stops it only when the
-lagging band's window is still short as the leading buffer fills, so the same
-source can pass or stop depending on its timing.
+pair can start and no entry is freed, so the stream stops.
+
+The leading band then holds at least its samples 32n - 31 to 32n + 95, so it
+has sent at least 32n + 96 samples. The lagging band lacks sample
+32n - off + 63, where off is its offset, so it has sent at most 32n - off + 63.
+A stop therefore takes a lead of at least 33 + off samples while pair 1 or a
+later pair waits, and 64 + off samples while pair 0 waits (samples 0 to 126
+against sample 63 - off). A source whose lead stays within 32 samples does
+not stop the stream, and the rule above keeps one sample in hand. A larger lead
+stops it only when the lagging band's window is still short as the
+leading buffer fills, so the same source can pass or stop depending on its
+timing.
 
 Once the stream has stopped, it shows as follows.
 
@@ -204,28 +209,189 @@ Once the stream has stopped, it shows as follows.
    * - m_axis
      - The blocks of the pairs started before the stop leave as usual, 64
        samples for each pair, and ``m_axis_tvalid`` then stays low.
+   * - STOPPED
+     - Reads 1 within the delay given below, until the stop ends.
    * - PAIR_COUNT
      - Holds the number of valid pairs started.
    * - BUBBLE_COUNT
      - Rises by one at every slot start, which is every 128 advancing
        cycles.
-   * - STATUS, FIT_COUNT, LATENCY, ACTIVE_CONFIG and the fit registers
+   * - Other STATUS bits, FIT_COUNT, LATENCY, ACTIVE_CONFIG and the fit
+       registers
      - Change only as they would during any run of bubble pairs. A fit
        already running completes and is counted, and a pending swap waits for
        its pair. LATENCY_VALID stays 0 if no valid pair has started since the
        core reset.
 
-No status bit reports the stop. Software can see it only as PAIR_COUNT
-standing still while BUBBLE_COUNT rises and the source has beats to send.
+The stop lasts until a record start, a core reset or an offset change that
+completes the lagging window. Because no valid pair can start, a record start
+empties both buffers at the first slot start after the core takes it (see
+Record start), the samples of the unfinished windows are dropped, and
+``s_axis_tready`` returns. A beat left waiting at the port is then accepted as
+sample 0 of its band in the new record, because AXI4-Stream does not let the
+source withdraw it. A core reset empties the buffers as given under Core reset
+alone, and the stream starts again from sample 0 of both bands with the
+configuration held in the register file. An offset of the lagging band raised
+by at least the number of samples that its window lacks completes the window,
+and pair n then starts at the slot start that applies the offset. The offsets
+of 0 that ``presetn`` sends to the core cannot end a stop, because a lower
+offset moves the window to later samples.
 
-The stop lasts until a record start or a core reset. Because no valid pair can
-start, a record start empties both buffers at the first slot start after the
-core takes it (see Record start), the samples of the unfinished windows are
-dropped, and ``s_axis_tready`` returns. A beat left waiting at the port is then
-accepted as sample 0 of its band in the new record, because AXI4-Stream does
-not let the source withdraw it. A core reset empties the buffers as given under
-Core reset alone, and the stream starts again from sample 0 of both bands with
-the configuration held in the register file.
+The core keeps a stop flag, which STATUS shows as STOPPED. At a slot start
+that issues a bubble pair while one buffer holds 127 or 128 samples and the
+buffers are not being emptied for a record start, the core sets the flag if
+the slot start before it found the same. A slot start that issues a valid pair
+or empties the buffers clears the flag, and so does a core reset. The flag is
+one field of the status bundle, so STOPPED changes together with PAIR_COUNT
+and BUBBLE_COUNT (see Status timing).
+
+One slot start is not enough to decide. A beat reaches the buffer's free count
+one edge after it is accepted and the window check one edge later still. When
+the beat that completes the lagging window is accepted one edge after the beat
+that brings the leading band to 127 held samples, a slot start two or three
+edges after that beat finds a full buffer and a short window, and pair n still
+starts at the next slot start. By then all beats accepted up to the first slot
+start have reached both checks, and since no beat is accepted through a bubble
+slot while a buffer holds 127 or more, a second slot start that finds the same
+condition shows a stop.
+
+STOPPED is a level, not a sticky bit. During a stop no beat can enter and no
+pair can start, so the stop lasts until software writes RECORD_START or an
+offset, or the core is reset. A poll at any time after the delay below finds
+the bit at 1 until the stop ends, and nothing has to be cleared afterwards.
+The bit stays 0 in the cases below, which do not stop the stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Why STOPPED stays 0
+   * - The source keeps the rule
+     - A slot start with a bubble pair and a full buffer takes a lead of at
+       least 33 + off samples.
+   * - ``s_axis_tready`` low while a pair is read, or output backpressure
+     - A full buffer within the rule holds the window of the waiting pair,
+       and the other band holds its own, so the slot start issues a valid
+       pair. Backpressure holds the slot counter and decides nothing.
+   * - Lead of 33 or more samples that does not stop the stream
+     - The lagging window is complete by the next slot start, whose valid
+       pair clears the flag.
+   * - Record start and the refill of the buffers
+     - The slot start that empties the buffers finds no candidate. While the
+       new record fills the buffers, the flag rises only for a stop, which
+       needs a lead of 64 + off samples while pair 0 waits.
+
+When a stop ends, or ``presetn`` is asserted during one, STOPPED changes as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Event
+     - STOPPED
+   * - Record start
+     - 0 from the first status transfer after the slot start that empties
+       the buffers. That transfer also shows the record start finished, so
+       STOPPED reads 0 once RECORD_PENDING has returned to 0.
+   * - Offset change that completes the window
+     - 0 from the first status transfer after the slot start of pair n.
+   * - Core reset
+     - The flag clears with the core domain, but the status registers keep
+       their values through the reset, so STOPPED reads 1 until the first
+       status transfer after it and 0 from then on. That transfer updates the
+       status registers at most 71 clk_core and 3 pclk cycles after
+       ``core_rst_n`` rises (93.1 ns), and 72 and 4 cycles (104.0 ns) when a
+       first synchronizer flop resolves late.
+   * - ``presetn``, which does not end the stop
+     - Reads 0 with the other status registers from the reset until the next
+       status transfer, which shows 1 again.
+
+The delays of STOPPED are counted from the clk_core edge that accepts the last
+beat before the stop, and from the slot start that ends the stop. A slot start
+that falls on the edge at which the free count takes the last beat still
+misses it, which gives the longest wait for the first slot start that finds
+the full buffer. The flag falls at the edge of the slot start that ends the
+stop, so the clear has no core part.
+
+The transfer part is longest when the flag changes at the edge at which the
+status side loads its bundle. The change then waits for the rest of that
+round and travels with the next bundle. Each crossing takes up to one cycle of
+the receiving clock to the first edge that samples the new level, one to the
+second synchronizer stage and one to the logic behind it, and one cycle more
+when the first synchronizer flop resolves late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Step
+     - clk_core
+     - pclk
+   * - Last beat to the buffer's free count
+     - 1
+     -
+   * - Free count to the first slot start that finds the full buffer
+     - 128
+     -
+   * - Second slot start, which sets the flag
+     - 128
+     -
+   * - Change at the edge that loads the bundle, to the request rising
+     - 1
+     -
+   * - Request through its synchronizer, status registers updated with the
+       old bundle
+     -
+     - 3
+   * - Acknowledge through its synchronizer, request falls
+     - 3
+     -
+   * - Request low through its synchronizer, acknowledge falls
+     -
+     - 3
+   * - Acknowledge low through its synchronizer, load state
+     - 3
+     -
+   * - Load state to the request rising, with the new bundle loaded
+     - 2
+     -
+   * - Request through its synchronizer, status registers updated with the
+       new bundle
+     -
+     - 3
+
+With ``advance`` high throughout, these steps give the bounds below, at
+clk_core 1.125 GHz and pclk 100 MHz. A read whose setup phase begins at or
+after the pclk edge that updates the status registers returns the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Delay
+     - clk_core
+     - pclk
+     - Bound
+     - Late resolution
+   * - Last beat before the stop to STOPPED reading 1
+     - 266
+     - 9
+     - 326.4 ns
+     - 358.2 ns (268 and 12 cycles)
+   * - End of the stop to STOPPED reading 0
+     - 9
+     - 9
+     - 98.0 ns
+     - 129.8 ns (11 and 12 cycles)
+
+Slot starts come only in advancing cycles, so output backpressure adds each
+cycle in which ``advance`` is low to the core part. During a stop the blocks
+of the pairs started before it still leave through the output FIFO. Once they
+have left, the FIFO stays empty and ``advance`` stays high whatever
+``m_axis_tready`` does, but a sink that holds those blocks back holds STOPPED
+at its old value.
 
 
 Stream output
@@ -363,6 +529,14 @@ Registers
      - RO
      - 0
      - LATENCY holds the measured constant
+   * -
+     -
+     - 4
+     - STOPPED
+     - RO
+     - 0
+     - the stream is stopped by a lead beyond the rule (see Lead beyond the
+       rule)
    * - 0x024
      - FIT_COUNT
      - 15:0
@@ -855,8 +1029,9 @@ Streams and stalls
      - workload (valid pairs back to back)
    * - Lead of one band over the other
      - Allowed up to 31 samples. Beyond that the stream can stop until a
-       record start or a core reset, as given under Lead beyond the rule, and
-       no status bit reports it.
+       record start, a core reset or an offset change that completes the
+       window, and STOPPED reports the stop, as given under Lead beyond the
+       rule.
      - offset31 (31-sample bursts), lead_beyond (the upper band 35 samples
        ahead with the lower offset at 2 while pair 6 waits, ended by a record
        start, then the lower band 33 ahead while the record's pair 5 waits,
@@ -864,7 +1039,11 @@ Streams and stalls
        1,000 pclk cycles, ``s_axis_tready`` must fall at the second edge after
        the last beat, and the ports, PAIR_COUNT, the rise of BUBBLE_COUNT,
        STATUS, FIT_COUNT, LATENCY, ACTIVE_CONFIG and the fit registers are
-       checked, and each following record is compared with the model)
+       checked, and each following record is compared with the model). The
+       ECO bench reads STOPPED on the patched RTL: lead_beyond checks 1 at
+       each stop and 0 after each end, each within the delay given under Lead
+       beyond the rule, a further case leads by 33 or more samples without
+       stopping and checks 0 throughout, and every other case checks 0.
 
 Resets and handshakes
 ---------------------

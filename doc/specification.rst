@@ -119,7 +119,7 @@ position-0 flag, so no counter crosses the die.
    * - Control
      - ``sbst_control``
      - slot sequencer, bubbles, record start, ``advance``, latency counter,
-       pair counts, configuration applied at slot start
+       pair counts, stop flag, configuration applied at slot start
      -
    * - Forward FFT
      - ``sbst_forward_fft``
@@ -525,9 +525,23 @@ needs the other band up to sample 32n + 95 when that band's offset is 0, so the
 stall clears as long as the other band trails by no more than 32 samples. The
 source must therefore keep the counts of samples sent on the two bands within
 31 of each other at every moment. That figure is the largest read offset and
-lies one sample inside the limit. A source that breaks the rule can stop the stream until a
-record start or a core reset, and no status bit reports it (interface document, section Lead
-beyond the rule).
+lies one sample inside the limit. A source that breaks the rule can stop the
+stream until a record start, a core reset or an offset change that completes
+the short window.
+
+The control reports such a stop in a flag, which STATUS shows as STOPPED (bit
+4). A slot start that issues a bubble pair while one buffer holds 127 or 128
+samples, and does not empty the buffers for a record start, is a candidate,
+and the flag is set at the second candidate in a row. A slot start that issues
+a valid pair or empties the buffers clears it, and so does a core reset. One
+candidate is not enough, because a beat reaches the buffer's free count one
+cycle after it is accepted and the window check one cycle later, so a beat
+accepted just before a slot start can still complete the lagging window. The
+next slot start comes after every such beat has been counted, and since no
+beat enters while a buffer holds 127 samples or more, a second candidate is a
+stop. Within the rule no slot start is a candidate, for the reason given
+above. The flag's delays and its behaviour at each reset are given in the
+interface document, section Lead beyond the rule.
 
 Record start
 ------------
@@ -576,7 +590,9 @@ reset.
 
 Status (flags, counts, latency, applied configuration, fit results) crosses the
 other way in the same manner into pclk shadow registers, so APB reads never
-wait on the core. After ``presetn`` ends, the configuration request is held low
+wait on the core. The status bundle is 266 bits wide. The stop flag is its bit
+265 and is loaded and taken with the other fields, without a synchronizer of
+its own. After ``presetn`` ends, the configuration request is held low
 for 16 pclk cycles and until the synchronized acknowledge is low. After
 ``core_rst_n`` ends, the status request is held low for 64 clk_core cycles and
 until the synchronized acknowledge is low. Each hold is longer than the other
@@ -949,6 +965,10 @@ cross-spectrum and the fit together hold 33%. The output FIFO takes 513 um\
 :sup:`2` against the 500 um\ :sup:`2` that the plan gave it together with the
 select copies.
 
+The stop flag of release 1.2 adds four flip-flops to the RTL: two in the
+control, one in the status bundle of the clk_core side and one in the pclk
+shadow. The table is release 1.1's and does not include them.
+
 Memories
 ========
 
@@ -1131,9 +1151,9 @@ reset is given in the Sorong-BST interface document.
 A reset of the core domain alone empties both overlap buffers, clears the slot
 sequencer, the valid flags along the pipeline, the output FIFO, the sums, the
 snapshot, a running fit and a pending swap, returns the correction to unity
-taps and clears every count and the latency measurement. Delay lines and
-memories keep their contents, which are ignored because every stream carries
-its valid flag. Each FFT delay line delivers zero until the first block after
+taps and clears every count, the stop flag and the latency measurement. Delay
+lines and memories keep their contents, which are ignored because every stream
+carries its valid flag. Each FFT delay line delivers zero until the first block after
 the reset has reached its end, so that no earlier contents and no start value
 reach a butterfly, and no kept output changes. The core then waits for the
 next configuration transfer before it accepts input, and its first status

@@ -383,8 +383,11 @@ Probes
 
 The census and margin probes are committed under ``runs/probes/hold`` and
 ``runs/probes/margin``. The scan wire distance and the power split by instance were read with
-short scripts outside the repository from the final databases and from the command's
-``power/instances.tsv``; their figures are quoted here and were not checked by another tool.
+two probes committed with this record in 447bc37. ``runs/probes/hold/scan_wire.py`` read the
+final databases of run 018 and of the trial (Scan order), and ``runs/probes/power/power_split.py``
+read the command's ``power/instances.tsv`` of run 018 and of the release run (Power by group).
+No committed probe prints the distances from the scan input buffers to the first cells of
+their chains (Scan order). These figures are quoted here and were not checked by another tool.
 
 Not done
 --------

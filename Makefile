@@ -50,7 +50,7 @@ signoff: views
 	$(MAKE) --no-print-directory -k own-checks CHECK_SPEF=$(VIEWS_DIR)/sorong_bst_slow.spef || status=1; \
 	exit $$status
 
-ci: function early
+ci: function early eco-bench-ci
 
 # the README's picture of the routed design
 picture:

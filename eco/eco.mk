@@ -58,7 +58,7 @@ eco-patch: eco-diff flow-finish
 
 # Parasitics and slack of the patched database; then the platform's finish on it (fill,
 # final report and GDS), as for the released database
-.PHONY: eco eco-views eco-signoff
+.PHONY: eco eco-views eco-signoff eco-picture
 
 eco: eco-patch
 	$(STAGE:$(FLOW_RESULTS)=$(ECO_FLOW_RESULTS)) eco_finish eco_patch \
@@ -84,3 +84,9 @@ eco-signoff: eco-views
 	signoff run signoff/sorong_bst_eco.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks $(ECO_CHECKS) CHECK_SPEF=$(ECO_BUILD)/views/sorong_bst_slow.spef || status=1; \
 	exit $$status
+
+# the layout with the ECO's cells (red), its flip-flops (yellow) and its rerouted nets (blue)
+eco-picture:
+	mkdir -p doc/images
+	$(CHECK_PYTHON) eco/picture.py $(ECO_FLOW_RESULTS)/6_final.odb $(ECO_BUILD)/eco_report.txt \
+		$(CURDIR)/doc/images/layout_eco.png

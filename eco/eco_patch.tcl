@@ -511,6 +511,9 @@ foreach net [dict values $touched] {
     }
 }
 eco_log "nets rerouted: [dict size $touched]"
+foreach name [lsort [dict keys $touched]] {
+    eco_log "net rerouted: $name"
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]

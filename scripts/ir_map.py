@@ -127,4 +127,5 @@ def main():
     print(f"ir_map: wrote {arguments.out}")
 
 
-main()
+if __name__ == "__main__":
+    main()

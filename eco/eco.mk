@@ -70,19 +70,36 @@ eco: eco-patch
 		 cp $(ECO_FLOW_RESULTS)/eco_1_patch.sdc $(ECO_FLOW_RESULTS)/5_route.sdc && \
 		 $(ECO_ORFS) do-finish do-gds" eco/eco_extract.tcl eco/eco_timing.tcl
 
-# views and sign-off of the ECO's database, with the project's own checks on it
+# Views and sign-off of the ECO's database, then the project's own checks on it. The
+# floorplan is release 1.1's. Fan-out is judged on the final database against release 1.1's
+# final database, for the flops whose loads the ECO changed; the checks' self-tests read
+# release 1.1's placed database, as in make signoff, and the folded comparisons' self-test
+# the ECO's final one.
+ECO_DATABASE = $(ECO_FLOW_RESULTS)/6_final.odb
 ECO_CHECKS = FLOW_RESULTS=$(ECO_FLOW_RESULTS) SIGNOFF_CONFIG=signoff/sorong_bst_eco.toml \
-	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb CHECK_PLACED=$(ECO_FLOW_RESULTS)/6_final.odb \
-	CHECKS_BUILD=$(ECO_BUILD)/checks VIEWS_DIR=$(ECO_BUILD)/views RTL_DIR=$(ECO_RTL) SIM_BUILD=$(ECO_BUILD)/sim
+	CHECK_FLOORPLAN=$(FLOW_RESULTS)/2_floorplan.odb CHECK_PLACED=$(FLOW_RESULTS)/3_place.odb \
+	CHECK_DATABASE=$(ECO_DATABASE) CHECK_FANOUT_DATABASE=$(ECO_DATABASE) CHECK_UTILIZATION_PLACED=$(ECO_DATABASE) \
+	CHECK_FANOUT_ARGS="--against $(FLOW_RESULTS)/6_final.odb --control-list eco/control_registers.txt" \
+	CHECKS_BUILD=$(ECO_BUILD)/checks VIEWS_DIR=$(ECO_BUILD)/views RTL_DIR=$(ECO_RTL) SIM_BUILD=$(ECO_BUILD)/sim \
+	CHECK_SPEF=$(ECO_BUILD)/views/sorong_bst_slow.spef
+
+.PHONY: eco-own-checks
 
 eco-views: eco
 	$(MAKE) --no-print-directory views-write $(ECO_CHECKS)
+
+eco-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory -k check-own-all check-own-selftest sim-four-state sim-scan-shift check-folded \
+		$(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-folded-selftest $(ECO_CHECKS) CHECK_PLACED=$(ECO_DATABASE) || status=1; \
+	exit $$status
 
 eco-signoff: eco-views
 	status=0; \
 	$(MAKE) --no-print-directory views-check $(ECO_CHECKS) || status=1; \
 	signoff run signoff/sorong_bst_eco.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks $(ECO_CHECKS) CHECK_SPEF=$(ECO_BUILD)/views/sorong_bst_slow.spef || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # the layout with the ECO's cells (red), its flip-flops (yellow) and its rerouted nets (blue)

@@ -64,6 +64,77 @@ proc new_net {} {
     return $net
 }
 
+# A register that the clone step copied reads the same through every copy. The new cone
+# reads the copy with the fewest loads, so that no control register goes past the 24 loads
+# of the specification's fan-out rule.
+set copies [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(.*)_clone[0-9]+(\$.*)$} [$inst getName] -> stem suffix]} {
+        dict lappend copies "$stem$suffix" $inst
+    }
+}
+
+proc leaf_loads {net} {
+    set total 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr total
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set outputs [lmap term [$inst getITerms] {expr {[$term isOutputSignal] && [$term getNet] ne "NULL" ? $term : [continue]}}]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [llength $outputs]} {
+            foreach output $outputs {
+                incr total [leaf_loads [$output getNet]]
+            }
+        } else {
+            incr total
+        }
+    }
+    return $total
+}
+
+proc least_loaded_copy {inst added} {
+    set best $inst
+    set best_loads 1000000
+    set candidates [concat [list $inst] [expr {[dict exists $::copies [$inst getName]] ? [dict get $::copies [$inst getName]] : {}}]]
+    foreach candidate $candidates {
+        set net [[$candidate findITerm QN] getNet]
+        set loads [expr {$net eq "NULL" ? 0 : [leaf_loads $net]}]
+        if {$loads < $best_loads} {
+            set best $candidate
+            set best_loads $loads
+        }
+    }
+    if {[llength $candidates] > 1 || $best_loads + $added > 24} {
+        eco_log "leaf: [$best getName] of [llength $candidates] copies, $best_loads loads and $added new"
+    }
+    return $best
+}
+
+# new loads on each leaf net
+set leaf_reads [dict create]
+foreach leaf $eco_leaves {
+    dict set leaf_reads [lindex $leaf 0] 0
+}
+foreach cell $eco_cells {
+    foreach {pin net} [lindex $cell 2] {
+        if {[dict exists $leaf_reads $net]} {
+            dict incr leaf_reads $net
+        }
+    }
+}
+foreach register $eco_registers {
+    set net [dict get [lindex $register 2] D]
+    if {[dict exists $leaf_reads $net]} {
+        dict incr leaf_reads $net
+    }
+}
+
 foreach leaf $eco_leaves {
     lassign $leaf net kind first second third
     switch $kind {
@@ -71,7 +142,7 @@ foreach leaf $eco_leaves {
             if {$third} {
                 continue
             }
-            set iterm [[find_inst $first] findITerm $second]
+            set iterm [[least_loaded_copy [find_inst $first] [dict get $leaf_reads $net]] findITerm $second]
             set db_net [$iterm getNet]
             if {$db_net eq "NULL"} {
                 set db_net [new_net]

@@ -26,14 +26,14 @@ def compile_names(patterns):
     return [re.compile(r"(^|\.)" + pattern + "$") for pattern in patterns]
 
 
-def control_patterns():
-    if not os.path.isfile(CONTROL_LIST):
-        raise CheckError(f"missing file {CONTROL_LIST}")
-    with open(CONTROL_LIST) as handle:
+def control_patterns(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"missing file {path}")
+    with open(path) as handle:
         lines = [line.strip() for line in handle]
     patterns = [line for line in lines if line and not line.startswith("#")]
     if not patterns:
-        raise CheckError(f"{CONTROL_LIST} holds no pattern")
+        raise CheckError(f"{path} holds no pattern")
     return patterns
 
 
@@ -64,22 +64,9 @@ def leaf_loads(net, seen):
     return total
 
 
-def check():
-    parser = argparse.ArgumentParser(description="loads of control and counter flops after placement")
-    parser.add_argument("database")
-    parser.add_argument("--max-loads", type=int, default=24)
-    parser.add_argument("--show", type=int, default=15, help="rows of the table, largest first")
-    arguments = parser.parse_args()
-
-    design, block = load(arguments.database)
-    is_placed, unplaced = placed(block)
-    if not is_placed:
-        raise CheckError(f"{arguments.database}: {len(unplaced)} instances are not placed "
-                         f"(first {unplaced[0]}); the check is for a placed database")
-
-    control = compile_names(control_patterns())
-    data = compile_names(DATA)
-    rows = []
+def flop_loads(block, control, data):
+    """Leaf loads of every control and counter flop, by instance name."""
+    rows = {}
     unnamed = 0
     clones = 0
     data_flops = 0
@@ -105,15 +92,44 @@ def check():
             continue
         own = max(loads(term.getNet()) for term in outputs)
         leaves = sum(leaf_loads(term.getNet(), set()) for term in outputs)
-        rows.append((leaves, own, inst.getName()))
-
+        rows[inst.getName()] = (leaves, own)
     if unclassified:
         names = ", ".join(sorted(unclassified)[:10])
         raise CheckError(f"{len(unclassified)} register names are neither control nor data: {names}")
     if not rows:
         raise CheckError("no control or counter flop found")
+    return rows, clones, unnamed, data_flops
 
-    rows.sort(reverse=True)
+
+def check():
+    parser = argparse.ArgumentParser(description="loads of control and counter flops after placement")
+    parser.add_argument("database")
+    parser.add_argument("--max-loads", type=int, default=24)
+    parser.add_argument("--show", type=int, default=15, help="rows of the table, largest first")
+    parser.add_argument("--control-list", action="append", default=[CONTROL_LIST],
+                        help="more patterns of control registers, a file of one per line")
+    parser.add_argument("--against", help="a database that an ECO started from: only the flops whose "
+                        "loads the ECO changed, or that it added, are judged")
+    arguments = parser.parse_args()
+
+    design, block = load(arguments.database)
+    is_placed, unplaced = placed(block)
+    if not is_placed:
+        raise CheckError(f"{arguments.database}: {len(unplaced)} instances are not placed "
+                         f"(first {unplaced[0]}); the check is for a placed database")
+
+    control = compile_names([pattern for path in arguments.control_list for pattern in control_patterns(path)])
+    data = compile_names(DATA)
+    table, clones, unnamed, data_flops = flop_loads(block, control, data)
+    if arguments.against:
+        _, start = load(arguments.against)
+        before, _, _, _ = flop_loads(start, control, data)
+        table = {name: value for name, value in table.items() if before.get(name) != value}
+        print(f"flops whose loads differ from {arguments.against}: {len(table)}")
+        for name, (leaves, own) in sorted(table.items()):
+            was = before.get(name)
+            print(f"  {name}: {was[0] if was else 'new'} -> {leaves} loads")
+    rows = sorted(((leaves, own, name) for name, (leaves, own) in table.items()), reverse=True)
     print(f"database {arguments.database}")
     print(f"counted: input pins and output ports reached from the flop's outputs through buffers "
           f"and inverters, scan input of the next flop included; {len(rows)} control and counter "
@@ -125,7 +141,8 @@ def check():
     over = [row for row in rows if row[0] > arguments.max_loads]
     for leaves, own, name in over:
         print(f"over the limit: {name} ({leaves} loads)")
-    return verdict("largest control or counter flop load", f"{rows[0][0]} ({len(over)} over the limit)",
+    largest = f"{rows[0][0]}" if rows else "none changed"
+    return verdict("largest control or counter flop load", f"{largest} ({len(over)} over the limit)",
                    f"at most {arguments.max_loads}", not over)
 
 

@@ -3,6 +3,8 @@ CHECK_FLOORPLAN ?= $(FLOW_RESULTS)/2_floorplan.odb
 CHECK_PLACED ?= $(FLOW_RESULTS)/3_place.odb
 CHECK_DATABASE ?= $(FLOW_RESULTS)/6_final.odb
 CHECK_SPEF ?=
+CHECK_FANOUT_DATABASE ?= $(CHECK_PLACED)
+CHECK_UTILIZATION_PLACED ?= $(CHECK_PLACED)
 
 CHECK_PYTHON = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PYTHONDONTWRITEBYTECODE=1 \
 	openroad -no_init -no_splash -exit -threads 4 -python
@@ -25,10 +27,10 @@ check-stages:
 	$(CHECK_PYTHON) scripts/check_stage_slack.py $(CHECK_DATABASE) $(CHECK_TIMING)
 
 check-fanout:
-	$(CHECK_PYTHON) scripts/check_control_fanout.py $(CHECK_PLACED)
+	$(CHECK_PYTHON) scripts/check_control_fanout.py $(CHECK_FANOUT_DATABASE) $(CHECK_FANOUT_ARGS)
 
 check-utilization:
-	$(CHECK_PYTHON) scripts/check_utilization.py --floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_PLACED)
+	$(CHECK_PYTHON) scripts/check_utilization.py --floorplan $(CHECK_FLOORPLAN) --placed $(CHECK_UTILIZATION_PLACED)
 
 # chains stitched by clock group after the tree (flow/scan_restitch.tcl)
 check-scan-order:

@@ -1,0 +1,2 @@
+stop_seen
+stream_stopped

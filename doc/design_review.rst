@@ -415,8 +415,13 @@ tests that cover them has been run on the change yet.
        short window. The flag is a level, so the next poll finds it, and the
        integration notes tell software to wait until ACTIVE_CONFIG is
        non-zero.
-     - None of the runs named here puts ``presetn`` inside a stop. The ECO
-       bench's lead_beyond run covers it once one of its stops has one.
+     - The ECO bench's lead_apb_reset run (interface case C-16). It asserts
+       ``presetn`` during a stop, must read STATUS at 0 in the first access
+       after the reset and STOPPED at 1 again after the next status transfer,
+       with the stream still stopped under the default offsets and under the
+       configuration written again, until a record start ends the stop. The
+       planted fault stopped_before_first_status of the ECO's sign-off
+       configuration.
      - not covered yet
    * - ST-6
      - serious
@@ -458,8 +463,10 @@ tests that cover them has been run on the change yet.
        core reset would read 1 from then on.
      - A slot start that issues a valid pair clears the flag, so it falls at
        the slot start of the first pair after the offset is applied.
-     - None of the runs named here ends a stop with an offset write. The ECO
-       bench's lead_beyond run covers it once one of its stops ends that way.
+     - The ECO bench's lead_offset run (interface case C-15), whose two stops
+       end with a write of the lagging band's offset and must read STOPPED at
+       0 within the bound. The planted fault stop_kept_by_valid_pair of the
+       ECO's sign-off configuration.
      - not covered yet
 
 One point raised in the first review was not a fault. The 64x64 register file

@@ -1,7 +1,7 @@
 ECO_SIGNOFF_CONFIG ?= signoff/sorong_bst_eco.toml
 ECO_TB = $(ECO_BUILD)/tb/sorong_bst_eco_tb.sv
 ECO_BENCH_BUILD = $(ECO_BUILD)/bench
-ECO_EXTRA_CASES = C-14=lead_no_stop,C-15=lead_offset
+ECO_EXTRA_CASES = C-14=lead_no_stop,C-15=lead_offset,C-16=lead_apb_reset
 ECO_INTERFACE_CASES ?= all
 
 .PHONY: eco-tb eco-cases-check eco-bench eco-bench-locked eco-bench-interface eco-bench-random-start eco-bench-ci

@@ -16,7 +16,7 @@
  
    localparam int LATENCY_LIMIT = 448;
    localparam real BLOCK_CYCLES_LIMIT = 128.0;
-@@ -282,6 +283,61 @@
+@@ -282,6 +283,67 @@
    longint lead_ready_cycles = 0;
    longint lead_valid_cycles = 0;
  
@@ -45,6 +45,11 @@
 +  realtime stop_first_zero_ns [STOP_LIMIT];
 +  int stop_set_reads [STOP_LIMIT];
 +  int stop_clear_reads [STOP_LIMIT];
++  realtime stop_apb_reset_ns [STOP_LIMIT];
++  realtime stop_refill_ns [STOP_LIMIT];
++  realtime stop_refill_seen_ns [STOP_LIMIT];
++  int stop_zero_reads [STOP_LIMIT];
++  bit stop_refilled [STOP_LIMIT];
 +  int stop_rise = -1;
 +  int stop_rise_span = 0;
 +  int stop_reset = -1;
@@ -62,6 +67,7 @@
 +  // lead_no_stop episodes
 +  localparam int KIND_LEAD_PASS = 12;
 +  localparam int KIND_LEAD_OFFSET = 13;
++  localparam int KIND_LEAD_APB_RESET = 14;
 +  localparam int LEAD_IDLE_PCLK = 200;
 +  localparam int PASS_WATCH_PCLK = 40;
 +  localparam int PASS_HIT_PHASE = 3;
@@ -78,17 +84,17 @@
    function automatic logic [31:0] next_random(input logic [31:0] state);
      logic [31:0] value;
      value = state;
-@@ -409,7 +465,8 @@
+@@ -409,7 +471,8 @@
          sink_ready_percent = 75;
        end
        "offset_stream", "length_change", "offset_pair", "threshold_edge", "record_twice", "record_offset",
 -      "restart_fit", "record_apb_reset", "record_core_reset", "offset_range", "lead_beyond": begin
 +      "restart_fit", "record_apb_reset", "record_core_reset", "offset_range", "lead_beyond", "lead_no_stop",
-+      "lead_offset": begin
++      "lead_offset", "lead_apb_reset": begin
          interface_run = 1'b1;
        end
        "fit_pause": begin
-@@ -436,6 +493,8 @@
+@@ -436,6 +499,8 @@
      string names [6];
      names = '{"lower.hex", "upper.hex", "events.hex", "expected.hex", "status.hex", "meta.hex"};
      case_folder = {"tests/cases/", test_name, "/"};
@@ -97,7 +103,7 @@
      foreach (names[i]) begin
        if (!file_exists({case_folder, names[i]})) begin
          report_error({"missing case file ", case_folder, names[i]});
-@@ -557,8 +616,16 @@
+@@ -557,8 +622,16 @@
  
      if (core_rst_n && s_axis_tready !== 1'b1)
        tready_low_cycles++;
@@ -115,7 +121,7 @@
      if (s_axis_tready === 1'b1)
        ready_high_cycle = core_cycle;
      if (lead_watch) begin
-@@ -574,6 +641,11 @@
+@@ -574,6 +647,11 @@
          report_error("source bookkeeping lost a beat");
        beat_pending = 1'b0;
        last_beat_cycle = core_cycle;
@@ -127,7 +133,7 @@
        if (beat_band)
          sent_upper++;
        else
-@@ -718,6 +790,10 @@
+@@ -718,6 +796,10 @@
        if (core_reset_request && !core_reset_started) begin
          core_rst_n <= 1'b0;
          core_reset_started = 1'b1;
@@ -138,7 +144,7 @@
          core_reset_count = 0;
          beat_pending = 1'b0;
          $display("%s: core_rst_n low at %s, sink at beat %0d, lower %0d, upper %0d sent", test_name, now(),
-@@ -727,6 +803,12 @@
+@@ -727,6 +809,12 @@
          if (core_reset_count == CORE_RESET_CYCLES) begin
            core_rst_n <= 1'b1;
            core_reset_released = 1'b1;
@@ -151,7 +157,7 @@
            release_cycle = core_cycle;
            $display("%s: core_rst_n high at %s, lower beat %0d offered", test_name, now(), record_a_lower);
            sent_lower = record_a_lower;
-@@ -768,6 +850,22 @@
+@@ -768,6 +856,22 @@
          endcase
        end
  
@@ -174,7 +180,7 @@
        // AXI4-Stream: no valid beat while the reset is low, the power-up reset included
        if ((core_reset_started && !core_reset_released) || !core_rst_n || source_hold) begin
          s_axis_tvalid <= 1'b0;
-@@ -856,8 +954,101 @@
+@@ -856,8 +960,125 @@
                               expected, mask));
    endtask
  
@@ -184,9 +190,28 @@
 +  task automatic judge_stopped(input logic [31:0] value, input realtime sampled);
 +    int expected;
 +    int current;
++    bit zeroed;
 +    expected = 0;
 +    current = -1;
++    zeroed = 1'b0;
 +    for (int k = 0; k < stop_total; k++) begin
++      // presetn in the stop: all of STATUS reads 0 until the next status transfer refills it
++      if (sampled >= stop_apb_reset_ns[k] && sampled < stop_end_ns[k]) begin
++        if (value == 32'h0 && !stop_refilled[k]) begin
++          zeroed = 1'b1;
++          stop_zero_reads[k]++;
++          if (sampled >= stop_refill_ns[k])
++            report_error($sformatf("STATUS sampled at %0.1f ns reads 0, %0.1f ns after presetn, past the next status transfer",
++                                   sampled, sampled - stop_apb_reset_ns[k]));
++        end else begin
++          if (value[STATUS_STOPPED] !== 1'b1)
++            report_error($sformatf("STATUS sampled at %0.1f ns reads %08x after presetn: expected 0 before the next status transfer and STOPPED 1 from it",
++                                   sampled, value));
++          if (!stop_refilled[k])
++            stop_refill_seen_ns[k] = sampled;
++          stop_refilled[k] = 1'b1;
++        end
++      end
 +      if (sampled >= stop_set_ns[k] && sampled < stop_end_ns[k]) begin
 +        expected = 1;
 +        stop_set_reads[k]++;
@@ -205,12 +230,12 @@
 +    status_ones += value[STATUS_STOPPED];
 +    if (value[31:STATUS_STOPPED + 1] != 0)
 +      report_error($sformatf("STATUS reads %08x, with bits above STOPPED set", value));
-+    if (expected != EITHER && value[STATUS_STOPPED] !== expected[0])
++    if (!zeroed && expected != EITHER && value[STATUS_STOPPED] !== expected[0])
 +      report_error($sformatf("STATUS sampled at %0.1f ns reads %08x: STOPPED %b, expected %0d", sampled, value,
 +                             value[STATUS_STOPPED], expected));
 +    if (current >= 0 && value[STATUS_STOPPED] === 1'b1 && stop_first_one_ns[current] < 0)
 +      stop_first_one_ns[current] = sampled;
-+    if (current >= 0 && value[STATUS_STOPPED] === 1'b0 && stop_first_one_ns[current] >= 0)
++    if (!zeroed && current >= 0 && value[STATUS_STOPPED] === 1'b0 && stop_first_one_ns[current] >= 0)
 +      report_error($sformatf("STATUS sampled at %0.1f ns: STOPPED fell back to 0 during stop %0d", sampled, current));
 +    status_last = value;
 +  endtask
@@ -251,6 +276,11 @@
 +    stop_first_zero_ns[stop_total] = -1.0;
 +    stop_set_reads[stop_total] = 0;
 +    stop_clear_reads[stop_total] = 0;
++    stop_apb_reset_ns[stop_total] = NEVER_NS;
++    stop_refill_ns[stop_total] = NEVER_NS;
++    stop_refill_seen_ns[stop_total] = -1.0;
++    stop_zero_reads[stop_total] = 0;
++    stop_refilled[stop_total] = 1'b0;
 +    stop_total++;
 +  endtask
 +
@@ -277,7 +307,7 @@
    endtask
  
    // register model
-@@ -1035,7 +1226,7 @@
+@@ -1035,7 +1256,7 @@
                                 limit_lower, limit_upper, sent_lower, sent_upper));
          finish_run();
        end
@@ -286,7 +316,7 @@
      end
    endtask
  
-@@ -1117,7 +1308,7 @@
+@@ -1117,7 +1338,7 @@
      int waited;
      trigger = record_a_outputs / 2 + 21;
      while (sink_index < trigger)
@@ -295,7 +325,7 @@
      poll_latency("before core reset", 4000);
      apb_read(ADDR_PAIR_COUNT, pairs_before);
      core_reset_request = 1'b1;
-@@ -1149,7 +1340,7 @@
+@@ -1149,7 +1370,7 @@
      logic [31:0] value;
      trigger = output_total / 3 + 17;
      while (sink_index < trigger)
@@ -304,7 +334,7 @@
      poll_latency("before apb reset", 4000);
      apb_read(ADDR_PAIR_COUNT, pairs_before);
  
-@@ -1354,6 +1545,9 @@
+@@ -1354,6 +1575,9 @@
        if (int'(key[31:16]) != tag)
          continue;
        apb_read(key[11:0], value);
@@ -314,7 +344,7 @@
        any_left = 1'b0;
        for (int a = 0; a < choice_total; a++)
          any_left |= choice_status[a];
-@@ -1737,7 +1931,7 @@
+@@ -1737,7 +1961,7 @@
    // The source runs one band ahead to a stop point at which that band holds 127 samples and the
    // other lacks one sample of the next window, then offers the other band's next beat. The
    // stream must stand still, with the blocks of the pairs started before it out, until the
@@ -323,7 +353,7 @@
    task automatic lead_stall(input int index, input int kind);
      logic [95:0] item;
      int lead;
-@@ -1749,20 +1943,24 @@
+@@ -1749,20 +1973,24 @@
      longint slots;
      int waited;
      int errors_before;
@@ -350,15 +380,20 @@
        waited++;
      end
  
-@@ -1803,23 +2001,140 @@
+@@ -1803,23 +2031,258 @@
      if (error_count == errors_before)
        $display("%s: %s band %0d samples ahead stopped the stream at PAIR_COUNT %0d after %0d beats out, s_axis_tready low from the second edge after the last beat, BUBBLE_COUNT up %0d in %0d slot times, then a %0s",
                 test_name, leading, lead > 0 ? lead : -lead, pairs, beats, bubbles[1] - bubbles[0], slots,
 -               kind == KIND_LEAD_RECORD ? "record start" : "core reset");
-+               kind == KIND_LEAD_RECORD ? "record start" : kind == KIND_LEAD_CORE_RESET ? "core reset" : "write of the offset");
++               kind == KIND_LEAD_RECORD ? "record start" : kind == KIND_LEAD_CORE_RESET ? "core reset" :
++               kind == KIND_LEAD_APB_RESET ? "record start after presetn" : "write of the offset");
++
++    if (kind == KIND_LEAD_APB_RESET)
++      stop_apb_reset(index, stop);
  
      // the waiting beat becomes sample 0 of its band in the new record
-     if (kind == KIND_LEAD_RECORD) begin
+-    if (kind == KIND_LEAD_RECORD) begin
++    if (kind == KIND_LEAD_RECORD || kind == KIND_LEAD_APB_RESET) begin
        set_stop(index);
 +      stop_rise_span = READY_AFTER_SLOT;
 +      stop_rise = stop;
@@ -380,7 +415,7 @@
        wait (core_reset_released);
        source_hold = 1'b0;
 +      stop_close(stop, "core reset");
-+      wait_active_config($sformatf("event %0d", index), 4000);
+       wait_active_config($sformatf("event %0d", index), 4000);
 +    end else begin
 +      // the pair starts within a slot before the read that frees entries raises s_axis_tready
 +      stop_rise_span = SLOT_CYCLES;
@@ -388,9 +423,122 @@
 +      apb_write(item[43:32], item[31:0], 1'b0);
 +      shadow_write(item[43:32], item[31:0]);
 +      stop_close(stop, "offset write");
-       wait_active_config($sformatf("event %0d", index), 4000);
-     end
++      wait_active_config($sformatf("event %0d", index), 4000);
++    end
 +    status_poll_pclk = STATUS_POLL_PCLK;
++  endtask
++
++  // lead_apb_reset: presetn inside the stop. Every status register reads 0 from the reset
++  // until the next status transfer, which shows STOPPED at 1 again, because the offsets of 0
++  // that the reset sends cannot complete the lagging window. The configuration is then
++  // written again, and the record start of the event ends the stop.
++  // The register file works again from the fourth pclk edge after presetn rises, and the
++  // next status transfer then takes at most the round that the end of a stop allows.
++  localparam int APB_RESET_DOMAIN_PCLK = 4;
++
++  task automatic stop_apb_reset(input int index, input int stop);
++    logic [11:0] addresses [6];
++    logic [31:0] kept [6];
++    logic [31:0] defaults [6];
++    logic [11:0] reads [5];
++    logic [31:0] kept_active;
++    logic [31:0] pairs;
++    logic [31:0] value;
++    realtime rise_ns;
++    bit live;
++    bit refilled;
++    int zeros;
++    string first_live;
++    addresses = '{ADDR_CONTROL, ADDR_OFFSET_LOWER, ADDR_OFFSET_UPPER, ADDR_ACCUM_LENGTH, ADDR_POWER_THRESHOLD,
++                  ADDR_CROSS_THRESHOLD};
++    kept = '{shadow_control, shadow_offset_lower, shadow_offset_upper, shadow_accum_length, shadow_power_threshold,
++             shadow_cross_threshold};
++    kept_active = shadow_active_config();
++    apb_read(ADDR_PAIR_COUNT, pairs);
++    lead_ready_cycles = 0;
++    lead_valid_cycles = 0;
++    lead_watch = 1'b1;
++
++    stop_apb_reset_ns[stop] = $realtime;
++    pulse_presetn();
++    rise_ns = $realtime;
++    stop_refill_ns[stop] = rise_ns + (APB_RESET_DOMAIN_PCLK + STOP_CLEAR_PCLK) * PCLK_PERIOD_NS +
++                           STOP_CLEAR_CYCLES * core_period_ns;
++    defaults = '{shadow_control, shadow_offset_lower, shadow_offset_upper, shadow_accum_length,
++                 shadow_power_threshold, shadow_cross_threshold};
++    $display("%s: presetn low at %0.1f ns and high at %0.1f ns, during the stop", test_name, stop_apb_reset_ns[stop],
++             rise_ns);
++
++    // an access in the first cycle after the reset, then the other status registers, which
++    // come from one transfer with STATUS
++    apb_read(ADDR_STATUS, value);
++    if (value !== 32'h0)
++      report_error($sformatf("event %0d: first read after presetn: STATUS %08x, expected 0 until the next status transfer",
++                             index, value));
++    refilled = 1'b0;
++    zeros = value == 32'h0;
++    first_live = "none of them";
++    reads = '{ADDR_PAIR_COUNT, ADDR_LATENCY, ADDR_ACTIVE_CONFIG, ADDR_BUBBLE_COUNT, ADDR_STATUS};
++    foreach (reads[i]) begin
++      apb_read(reads[i], value);
++      case (reads[i])
++        ADDR_PAIR_COUNT: live = value == pairs;
++        ADDR_LATENCY: live = int'(value) == latency_seen;
++        ADDR_ACTIVE_CONFIG: live = (value & 32'h11FF_1F1F) == kept_active ||
++                                   (value & 32'h11FF_1F1F) == shadow_active_config();
++        ADDR_BUBBLE_COUNT: live = value != 0;
++        default: live = value[STATUS_STOPPED] === 1'b1;
++      endcase
++      if (value == 32'h0 && refilled)
++        report_error($sformatf("event %0d: register %03x reads 0 after presetn, although an earlier read showed the next status transfer",
++                               index, reads[i]));
++      else if (value != 32'h0 && !live)
++        report_error($sformatf("event %0d: register %03x reads %08x after presetn, neither 0 nor the core's value", index,
++                               reads[i], value));
++      if (value != 32'h0 && !refilled)
++        first_live = $sformatf("register %03x at %0.1f ns", reads[i], $realtime - rise_ns);
++      zeros += value == 32'h0;
++      refilled |= value != 32'h0;
++    end
++    while ($realtime < stop_refill_ns[stop] + 3 * PCLK_PERIOD_NS)
++      pclk_step();
++
++    // the core applies the defaults at a slot start, and the stream stays stopped
++    wait_active_config($sformatf("event %0d, defaults after presetn", index), 4000);
++    wait_pclk(STOP_DRAIN_PCLK);
++    apb_read(ADDR_PAIR_COUNT, value);
++    if (value != pairs)
++      report_error($sformatf("event %0d: PAIR_COUNT %0d with the offsets of 0 applied, %0d before presetn", index, value,
++                             pairs));
++
++    // written again, as after any reset of the register file alone
++    foreach (addresses[i]) begin
++      if (kept[i] != defaults[i]) begin
++        apb_write(addresses[i], kept[i], 1'b0);
++        shadow_write(addresses[i], kept[i]);
++      end
+     end
++    wait_active_config($sformatf("event %0d, configuration written again", index), 4000);
++    wait_pclk(STOP_DRAIN_PCLK);
++    apb_read(ADDR_PAIR_COUNT, value);
++    if (value != pairs)
++      report_error($sformatf("event %0d: PAIR_COUNT %0d with the configuration written again, %0d before presetn", index,
++                             value, pairs));
++    lead_watch = 1'b0;
++
++    if (lead_ready_cycles != 0 || !beat_pending)
++      report_error($sformatf("event %0d: s_axis_tready high in %0d cycles after presetn", index, lead_ready_cycles));
++    if (lead_valid_cycles != 0)
++      report_error($sformatf("event %0d: m_axis_tvalid high in %0d cycles after presetn", index, lead_valid_cycles));
++    if (stop_zero_reads[stop] == 0)
++      report_error($sformatf("event %0d: no STATUS read of 0 after presetn, so the reset of the status registers went unchecked",
++                             index));
++    else if (!stop_refilled[stop])
++      report_error($sformatf("event %0d: STATUS never showed the next status transfer after presetn", index));
++    else
++      $display("%s: after presetn %0d of 6 status reads 0, the first with the core's value %0s, STOPPED 1 again %0.1f ns after presetn rose (1 required from %0.1f ns), PAIR_COUNT %0d with the defaults applied and with the configuration written again",
++               test_name, zeros, first_live, stop_refill_seen_ns[stop] - rise_ns, stop_refill_ns[stop] - rise_ns,
++               pairs);
 +  endtask
 +
 +  // lead_no_stop: the source waits with one band ahead by 32 samples plus the other band's
@@ -479,7 +627,8 @@
 +    stops = 0;
 +    passes = 0;
 +    for (int k = 0; k < event_total; k++) begin
-+      stops += int'(event_list[k][47:44]) inside {KIND_LEAD_RECORD, KIND_LEAD_CORE_RESET, KIND_LEAD_OFFSET};
++      stops += int'(event_list[k][47:44]) inside {KIND_LEAD_RECORD, KIND_LEAD_CORE_RESET, KIND_LEAD_OFFSET,
++                                                              KIND_LEAD_APB_RESET};
 +      passes += int'(event_list[k][47:44]) == KIND_LEAD_PASS && int'(event_list[k][43:32]) == PASS_EARLY_PHASE;
 +    end
 +    if (status_reads == 0)
@@ -493,17 +642,17 @@
    endtask
  
    task automatic play_interface_event(input int index);
-@@ -1835,7 +2150,8 @@
+@@ -1835,7 +2298,8 @@
        KIND_RECORD_APB_RESET_LATE: record_apb_reset_late(index);
        KIND_RECORD_CORE_RESET: record_core_reset(index);
        KIND_REJECTED_WRITE: rejected_write(index);
 -      KIND_LEAD_RECORD, KIND_LEAD_CORE_RESET: lead_stall(index, kind);
-+      KIND_LEAD_RECORD, KIND_LEAD_CORE_RESET, KIND_LEAD_OFFSET: lead_stall(index, kind);
++      KIND_LEAD_RECORD, KIND_LEAD_CORE_RESET, KIND_LEAD_OFFSET, KIND_LEAD_APB_RESET: lead_stall(index, kind);
 +      KIND_LEAD_PASS: lead_pass(index);
        default: report_error($sformatf("event %0d: unknown kind %0d", index, kind));
      endcase
      if (kind != KIND_WRITE)
-@@ -1871,7 +2187,7 @@
+@@ -1871,7 +2335,7 @@
      for (int h = 0; h < hold_total; h++) begin
        block = hold_blocks[h];
        while (!hold_active || hold_next != h)
@@ -512,7 +661,7 @@
        wait_pclk(HOLD_SETTLE_PCLK);
        ready_before = hold_ready_cycles;
        hold_frozen = 1'b1;
-@@ -1938,7 +2254,7 @@
+@@ -1938,7 +2402,7 @@
      wait_source_idle(event_total);
      wait_pair_count(event_total, swap_pair + 1);
      while (sink_index < sink_limit)
@@ -521,7 +670,7 @@
      wait_pclk(500);
  
      read_latency("after the core reset", 1'b1);
-@@ -2025,14 +2341,14 @@
+@@ -2025,14 +2489,14 @@
        apb_reset_sequence();
  
      while (sink_index < 1)
@@ -538,7 +687,7 @@
  
      // drain, so extra beats show and the last fit settles
      wait_pclk(500);
-@@ -2041,6 +2357,7 @@
+@@ -2041,6 +2505,7 @@
        outcome_checks();
      if (cancel_run)
        cancel_check();

@@ -60,7 +60,7 @@ plusargs = ["+pair=6", "+pair=7"]
 [[extra_bench]]
 top = "sorong_bst_eco_tb"
 files = ["build/eco/tb/sorong_bst_eco_tb.sv"]
-plusargs = ["+test=lead_beyond", "+test=lead_no_stop", "+test=lead_offset"]
+plusargs = ["+test=lead_beyond", "+test=lead_no_stop", "+test=lead_offset", "+test=lead_apb_reset"]
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -174,3 +174,27 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 1618
+
+# the stop flag set at one candidate slot start, without stop_seen (ST-6)
+[[fault]]
+patch = "eco/faults/stop_at_one_candidate.patch"
+command = "make eco-bench-interface ECO_INTERFACE_CASES=C-14"
+says = "FAIL C-14 lead_no_stop"
+
+# STATUS bit 4 taken from bundle bit 264 instead of 265
+[[fault]]
+patch = "eco/faults/status_wrong_bundle_bit.patch"
+command = "make eco-bench-interface ECO_INTERFACE_CASES=C-16"
+says = "FAIL C-16 lead_apb_reset"
+
+# the stop flag kept by a valid pair, cleared only by a record start or a core reset (ST-8)
+[[fault]]
+patch = "eco/faults/stop_kept_by_valid_pair.patch"
+command = "make eco-bench-interface ECO_INTERFACE_CASES=C-15"
+says = "FAIL C-15 lead_offset"
+
+# STOPPED read as 1 from presetn until the first status transfer after it (ST-5)
+[[fault]]
+patch = "eco/faults/stopped_before_first_status.patch"
+command = "make eco-bench-interface ECO_INTERFACE_CASES=C-16"
+says = "FAIL C-16 lead_apb_reset"

@@ -95,7 +95,7 @@ eco-own-checks:
 	$(MAKE) --no-print-directory check-folded-selftest $(ECO_CHECKS) CHECK_PLACED=$(ECO_DATABASE) || status=1; \
 	exit $$status
 
-eco-signoff: eco-views
+eco-signoff: eco-views eco-tb
 	status=0; \
 	$(MAKE) --no-print-directory views-check $(ECO_CHECKS) || status=1; \
 	signoff run signoff/sorong_bst_eco.toml -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \

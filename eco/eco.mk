@@ -56,19 +56,22 @@ eco-patch: eco-diff flow-finish
 		 cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_FLOW_RESULTS)/eco_0_base.sdc && \
 		 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco_patch.tcl RUN_LOG_NAME_STEM=eco_1_patch" $(ECO_LAYOUT_INPUTS)
 
-# Parasitics and slack of the patched database; then the platform's finish on it (fill,
-# final report and GDS), as for the released database
+# Parasitics and slack of the patched database, the flow's own repair on them (flavour swaps
+# for the last setup and hold misses, which keep every wire), then the platform's finish
+# (fill, final report and GDS), as for the released database
 .PHONY: eco eco-views eco-signoff eco-picture
 
 eco: eco-patch
 	$(STAGE:$(FLOW_RESULTS)=$(ECO_FLOW_RESULTS)) eco_finish eco_patch \
-		"rm -f $(ECO_FLOW_RESULTS)/eco_2_* $(ECO_FLOW_RESULTS)/5_route.* $(ECO_FLOW_RESULTS)/6_*" \
+		"rm -f $(ECO_FLOW_RESULTS)/eco_2_* $(ECO_FLOW_RESULTS)/5_* $(ECO_FLOW_RESULTS)/6_*" \
 		"$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco_extract.tcl RUN_LOG_NAME_STEM=eco_2_extract && \
 		 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/eco/eco_timing.tcl RUN_LOG_NAME_STEM=eco_3_timing \
 			ECO_TIMING_REPORT=$(ECO_BUILD)/eco_timing.txt && \
-		 cp $(ECO_FLOW_RESULTS)/eco_1_patch.odb $(ECO_FLOW_RESULTS)/5_route.odb && \
-		 cp $(ECO_FLOW_RESULTS)/eco_1_patch.sdc $(ECO_FLOW_RESULTS)/5_route.sdc && \
-		 $(ECO_ORFS) do-finish do-gds" eco/eco_extract.tcl eco/eco_timing.tcl
+		 cp $(ECO_FLOW_RESULTS)/eco_1_patch.odb $(ECO_FLOW_RESULTS)/5_3_fillcell.odb && \
+		 cp $(ECO_FLOW_RESULTS)/eco_1_patch.sdc $(ECO_FLOW_RESULTS)/5_1_grt.sdc && \
+		 cp $(ECO_FLOW_RESULTS)/eco_2_patch.spef $(ECO_FLOW_RESULTS)/5_4_eco.spef && \
+		 $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=eco_4_repair && \
+		 $(ECO_ORFS) do-finish do-gds" eco/eco_extract.tcl eco/eco_timing.tcl flow/eco_route.tcl
 
 # Views and sign-off of the ECO's database, then the project's own checks on it. The
 # floorplan is release 1.1's. Fan-out is judged on the final database against release 1.1's

@@ -335,8 +335,9 @@ Stop flag
 
 Release 1.2 adds STOPPED (STATUS bit 4) as a functional ECO on the routed database of release
 1.1, with the RTL change kept in ``eco/rtl.patch``. The cases below were worked through the
-change with the specification, the interface document and the patch as inputs. None of the
-tests that cover them has been run on the change yet.
+change with the specification, the interface document and the patch as inputs. Each result
+names its run: ``make eco-bench-interface`` and ``make eco-bench-random-start`` at 348f22d, and
+run 023 (``make eco-signoff`` at 348f22d, ``runs/023_release_1_2.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +362,7 @@ tests that cover them has been run on the change yet.
        so it does not occur, and backpressure only holds the slot counter.
      - The interface cases and random-start runs on the patched RTL, in which
        each case but lead_beyond checks STOPPED at 0 throughout.
-     - not run yet
+     - pass: C-1 to C-11, C-13 and C-14 read 0 at every STATUS read; 108 of 108 random-start runs read 0
    * - ST-2
      - serious
      - From the core taking a record start until the buffers are emptied,
@@ -376,7 +377,7 @@ tests that cover them has been run on the change yet.
        record_twice, record_offset, record_apb_reset and record_core_reset
        check STOPPED at 0). The ECO bench's lead_beyond run, 0 after the
        record start that ends its first stop.
-     - not run yet
+     - pass: C-6, C-7, C-10, C-11 and C-12 read 0 through each record start and refill
    * - ST-3
      - serious
      - A flag passed to pclk through a separate synchronizer reaches its
@@ -392,7 +393,7 @@ tests that cover them has been run on the change yet.
        scheme from ``u_status_sync.send_bundle`` to
        ``u_status_sync.status_bundle``, gatesim, mutants). The handshake unit
        bench, no status bundle torn.
-     - not run yet
+     - pass: run 023, crossings 7 of 7 and gatesim 24 of 24; handshake unit bench in CI
    * - ST-4
      - minor
      - A core reset during a stop clears the flag at the fifth clk_core edge,
@@ -404,7 +405,7 @@ tests that cover them has been run on the change yet.
        only after it.
      - The ECO bench's lead_beyond run, whose second stop ends with a core
        reset and must read 0 within that bound.
-     - not run yet
+     - pass: C-12 reads 0 within 71 clk_core and 4 pclk cycles of the core reset
    * - ST-5
      - minor
      - ``presetn`` during a stop returns the status registers to 0, so
@@ -422,7 +423,7 @@ tests that cover them has been run on the change yet.
        configuration written again, until a record start ends the stop. The
        planted fault stopped_before_first_status of the ECO's sign-off
        configuration.
-     - not covered yet
+     - pass: C-16; the planted fault caught in run 023 (faults 7 of 7)
    * - ST-6
      - serious
      - The beat that brings the leading band to 127 held samples is accepted
@@ -439,7 +440,7 @@ tests that cover them has been run on the change yet.
        A + 1 and a slot start at A + 2 or A + 3. The mutants of signoff run
        signoff/sorong_bst_eco.toml, where a flag set at one candidate is
        caught only by that timing.
-     - not run yet
+     - pass: C-14 hits the timing twice and reads 0; the planted fault stop_at_one_candidate caught in run 023. No drawn mutant lands on the flag
    * - ST-7
      - serious
      - The change adds three clk_core flip-flops (``u_control.stop_seen``,
@@ -455,7 +456,7 @@ tests that cover them has been run on the change yet.
      - make sim-scan-shift and make check-scan-order on the ECO database,
        each chain shifted at its new length and the order checked by clock
        group.
-     - not run yet
+     - pass: run 023, scan shift 24 of 24 (clk_core chains of 1,708 to 1,711), scan order by clock group
    * - ST-8
      - minor
      - Raising the lagging band's offset during a stop completes its window,
@@ -467,7 +468,7 @@ tests that cover them has been run on the change yet.
        end with a write of the lagging band's offset and must read STOPPED at
        0 within the bound. The planted fault stop_kept_by_valid_pair of the
        ECO's sign-off configuration.
-     - not covered yet
+     - pass: C-15; the planted fault caught in run 023
 
 One point raised in the first review was not a fault. The 64x64 register file
 has a 64-bit write mask, so one sample of a two-sample word can be written

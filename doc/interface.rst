@@ -1042,8 +1042,11 @@ Streams and stalls
        checked, and each following record is compared with the model). The
        ECO bench reads STOPPED on the patched RTL: lead_beyond checks 1 at
        each stop and 0 after each end, each within the delay given under Lead
-       beyond the rule, a further case leads by 33 or more samples without
-       stopping and checks 0 throughout, and every other case checks 0.
+       beyond the rule; lead_no_stop leads by 34 to 36 samples without a stop,
+       twice with a slot start that finds a full buffer beside a short window,
+       and checks 0 throughout; lead_offset ends two stops by offset writes;
+       lead_apb_reset asserts ``presetn`` during a stop and checks 0 until the
+       next status transfer and 1 after it; every other case checks 0.
 
 Resets and handshakes
 ---------------------

@@ -1,7 +1,7 @@
 Design history
 ==============
 
-What the README said of the design up to run 018 and release 1.0, kept here so that the README
+What the README said of the design up to release 1.1, kept here so that the README
 can give the present state in brief. Each run record in this folder holds the detail.
 
 Status at run 018
@@ -164,3 +164,18 @@ characters, with the rest in ``runs/022_release_1_1.rst``.
 
 ``check-stages``
    DR-10: 415.3 ps spread over the specification's ranks on run 018's final database (6cc1db5), lowest correction 1 at 10.7 ps and highest correction 0 at 426.0 ps, against 120 ps; three attempts missed it on placed trials (runs/007_release.rst); the x1 Booth-digit flip-flops with 21 to 23 loads cost 160 to 180 ps of clock-to-output in every multiplier's first stage, and placement noise is about 120 ps; earlier figures are in runs/history.rst and the run records
+
+Status at release 1.1
+---------------------
+
+Release 1.1 is commit 3edb97f, signed off by ``make signoff`` in a clean clone with an empty
+``HOME`` (run 022, ``runs/022_release_1_1.rst``). Its verdict is **SIGNOFF OPEN**, so the
+design is **not signed off**: 26 of the command's checks pass (record is not applicable in the
+run that writes the figures), its two comparisons of the final netlist stay open on ``tool:``
+rows with the own check ``make check-folded`` standing in for both, and ``--release`` on the
+same database passes 27 (record included) and fails on those two rows only. The RTL, the bench
+and its cases are those of run 018. The scan chains are stitched again after the clock tree by
+clock group, which against run 018 takes the hold buffers from 7,222 to 2,586, the cell area
+from 12,537.5 to 12,208.1 um2 and the power at TT from 106.37 to 106.29 mW. Its open items
+were those of release 1.2 with release 1.1's figures, and a stream stopped by a lead beyond
+the source rule, which no status bit reported.

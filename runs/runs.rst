@@ -440,3 +440,13 @@ stage did not produce the figure.
      - none; DRC, LVS and router rules pass
      - 12,208 placed (81,293 cells); 2,586 hold buffers (7,222 in run 018)
      - 022_release_1_1.rst
+   * - make eco-signoff, release 1.2 (STOPPED as a functional ECO on release 1.1's routed database)
+     - 348f22d
+     - sign-off, SIGNOFF OPEN (equiv and rtl open on ``tool:`` rows); ``--release`` fails on those two rows only; folded comparisons pass; release 1.1 rebuilt by ``make signoff`` with equal figures
+     - +12.0 extracted, SS, func
+     - 0
+     - +7.7 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,217 placed (81,387 cells); ECO 105 cells added, 11 removed, 0 moved, 238 nets rerouted
+     - 023_release_1_2.rst

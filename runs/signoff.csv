@@ -14,3 +14,18 @@ sorong_bst,setup_slack_ns,0.012046
 sorong_bst,synth_cells,75024
 sorong_bst,timed_endpoints,51524
 sorong_bst,wire_length_um,345102
+sorong_bst_eco,bench_cycles_per_block,128
+sorong_bst_eco,bench_latency_cycles,386
+sorong_bst_eco,cell_area_um2,12217
+sorong_bst_eco,core_area_um2,24573.8
+sorong_bst_eco,die_area_um2,25382.7
+sorong_bst_eco,excepted_endpoints,1428
+sorong_bst_eco,exceptions,18
+sorong_bst_eco,hold_slack_ns,0.007745
+sorong_bst_eco,max_delays_ns,10.889
+sorong_bst_eco,period_ns,0.889
+sorong_bst_eco,power_mw,106.296
+sorong_bst_eco,setup_slack_ns,0.012044
+sorong_bst_eco,synth_cells,74820
+sorong_bst_eco,timed_endpoints,51540
+sorong_bst_eco,wire_length_um,346067

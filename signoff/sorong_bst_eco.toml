@@ -54,9 +54,9 @@ top = "sorong_bst_scan_hold_tb"
 files = ["tb/sorong_bst_scan_hold_tb.sv"]
 plusargs = ["+pair=6", "+pair=7"]
 
-# STATUS.STOPPED at the two stops of lead_beyond and through the leads without a stop of
-# lead_no_stop, and the two stops of lead_offset ended by offset writes (eco/tb.patch on a
-# copy of the bench)
+# STATUS.STOPPED at the two stops of lead_beyond, through the leads without a stop of
+# lead_no_stop, at the two stops of lead_offset ended by offset writes, and across presetn
+# inside a stop in lead_apb_reset (eco/tb.patch on a copy of the bench)
 [[extra_bench]]
 top = "sorong_bst_eco_tb"
 files = ["build/eco/tb/sorong_bst_eco_tb.sv"]

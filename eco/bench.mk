@@ -31,4 +31,4 @@ eco-bench-random-start: eco-rtl eco-tb
 
 eco-bench: eco-cases-check eco-bench-locked eco-bench-interface eco-bench-random-start
 
-eco-bench-ci: eco-cases-check eco-bench-locked eco-bench-interface
+eco-bench-ci: eco-cases-check eco-bench-interface

@@ -351,15 +351,16 @@ Bench
 The locked bench passes its twelve runs on the patched RTL unchanged (bench 16 of 16 items
 in the ECO run, and gatesim 24 of 24 on the ECO's synthesized and final netlists). The ECO
 bench (``eco/tb.patch`` on a copy of the bench) checks STATUS bit 4 on every STATUS read and
-polls it while it waits. In ``make eco-bench-interface`` all 16 cases passed: C-1 to C-13
-check 0 throughout, C-12 (lead_beyond) checks 1 at both stops within 266 clk_core and 10 pclk
-cycles of the last beat and 0 after the record start and after the core reset, C-14
-(lead_no_stop) leads by 34 to 36 samples without a stop, twice with a slot start that sees a
-full buffer beside a short window, and checks 0 throughout, C-15 (lead_offset) ends two stops
-by offset writes, and C-16 (lead_apb_reset) puts ``presetn`` inside a stop. ``make
-eco-bench-random-start`` passed 108 of 108 runs, with 8,433 STATUS reads all 0. The first
-reads of 1 came 210.7 to 280 ns after the last beat, against the interface document's bound of
-326.4 ns to the register update.
+polls it while it waits. ``make eco-bench-ci`` at 0804427, whose bench, cases and RTL patch are
+release 1.2's, passed all 16 interface cases: C-1 to C-11 and C-13 read 0 throughout; C-12
+(lead_beyond) read 1 at its two stops 210.7 and 253.2 ns after the last beat, against the
+bench's bound of 336.5 ns (266 clk_core and 10 pclk cycles), and 0 after the record start
+(first 0 at 47.5 ns) and after the core reset; C-14 (lead_no_stop) leads by 34 to 36 samples
+without a stop, twice with a slot start that finds a full buffer beside a short window, and
+read 0 in all 540 reads; C-15 (lead_offset) read 1 at 210.7 and 237.0 ns and 0 after both
+offset writes; C-16 (lead_apb_reset) read 1 at 280.0 ns, 0 after ``presetn`` and 1 again
+135.0 ns after it rose, and 0 at 102.0 ns after the record start. ``make
+eco-bench-random-start`` at 348f22d passed 108 of 108 runs, with all 8,433 STATUS reads at 0.
 
 The command's mutant draw is the same 50 mutants as release 1.1's (28 of 30, 19 of 20 in
 control), and none of them lands on the new logic. Four planted faults of the new logic stand

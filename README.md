@@ -84,9 +84,9 @@ is a locked goal and the core of 198.288 x 123.930 um a goal in `signoff/sorong_
 | Bench, twelve runs, on the patched RTL | all pass | 16 of 16 items, the locked bench unchanged | `make eco-signoff`, 348f22d |
 | ECO bench (STOPPED), four runs | all pass | lead_beyond, lead_no_stop, lead_offset and lead_apb_reset pass as extra bench runs in coverage and mutants | `make eco-signoff`, 348f22d |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make eco-signoff`, 348f22d |
-| Interface cases C-1 to C-13, release 1.1 RTL | all pass | 13 of 13 | `.ci/run` (`make bench-interface`), @CI_COMMIT@ |
-| Interface cases C-1 to C-16 with the ECO bench, patched RTL | all pass, STOPPED checked at every STATUS read | 16 of 16 | `.ci/run` (`make eco-bench-ci`), @CI_COMMIT@ |
-| Bench from random start states | all pass | 108 of 108 on release 1.1's RTL; 108 of 108 with the ECO bench on the patched RTL | `.ci/run`, @CI_COMMIT@; `make eco-bench-random-start`, 348f22d |
+| Interface cases C-1 to C-13, release 1.1 RTL | all pass | 13 of 13 | `.ci/run` (`make bench-interface`), 9515d64 |
+| Interface cases C-1 to C-16 with the ECO bench, patched RTL | all pass, STOPPED checked at every STATUS read | 16 of 16 | `.ci/run` (`make eco-bench-ci`), 9515d64 |
+| Bench from random start states | all pass | 108 of 108 on release 1.1's RTL; 108 of 108 with the ECO bench on the patched RTL | `.ci/run`, 9515d64; `make eco-bench-random-start`, 348f22d |
 | Coverage, lines and branches | 90% | 99.2% and 99.0% | `make eco-signoff`, 348f22d |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the scan hold bench (27 of 30 by the design's bench alone, which binds at a release); 17, 24 and 99 proved equivalent by `make formal-mutants`; no mutant of the draw lands in the new logic | `make eco-signoff`, 348f22d; `runs/020_mutant_survivors.rst` |
 | Planted faults | each caught | 7 of 7 (4 in the new logic) | `make eco-signoff`, 348f22d |
@@ -157,7 +157,9 @@ check with its self-test, `signoff run --early` on the globally placed database,
 RTL bench (`make eco-bench-ci`: the ECO case generator's check and the sixteen interface cases
 with the ECO bench on the patched RTL; the locked bench's twelve runs on the patched RTL are in
 `make eco-bench` and the ECO's sign-off). `.ci/run` installs make, Python 3 and NumPy when they
-are missing. @CI_LINE@ The flow through global placement and the mutants check are most of it.
+are missing. A clean clone of commit 9515d64 passed `.ci/run` with an empty `HOME` in
+17 minutes (998 s), within the 20-minute aim, with nothing else running; a clean clone of
+dd9b8a8, which also ran the locked bench on the patched RTL, took 1,207 s. The flow through global placement and the mutants check are most of it.
 The ECO's layout does not run in CI.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:

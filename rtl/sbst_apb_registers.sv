@@ -11,7 +11,7 @@ module sbst_apb_registers (
     output logic         apb_pready,
     output logic         apb_pslverr,
     output logic [84:0]  config_fields,
-    input  logic [264:0] status_bundle,
+    input  logic [265:0] status_bundle,
     input  logic         status_update
 );
 
@@ -70,6 +70,7 @@ module sbst_apb_registers (
     logic          status_latency_valid;
     logic          status_record_done;
     logic          status_record_busy;
+    logic          status_stopped;
 
     assign status_pair_count = status_bundle[31:0];
     assign status_bubble_count = status_bundle[63:32];
@@ -85,6 +86,7 @@ module sbst_apb_registers (
     assign status_latency_valid = status_bundle[262];
     assign status_record_done = status_bundle[263];
     assign status_record_busy = status_bundle[264];
+    assign status_stopped = status_bundle[265];
 
     // error and read data are decided in the setup phase, so that both leave registers
     // in the access phase without a wait state
@@ -109,7 +111,7 @@ module sbst_apb_registers (
             ADDRESS_ACCUM_LENGTH: read_value = {23'd0, accum_length};
             ADDRESS_POWER_THRESHOLD: read_value = power_threshold;
             ADDRESS_CROSS_THRESHOLD: read_value = cross_threshold;
-            ADDRESS_STATUS: read_value = {28'd0, status_latency_valid, record_state != RECORD_IDLE, status_fit_rejected, status_taps_valid};
+            ADDRESS_STATUS: read_value = {27'd0, status_stopped, status_latency_valid, record_state != RECORD_IDLE, status_fit_rejected, status_taps_valid};
             ADDRESS_FIT_COUNT: read_value = status_fit_count;
             ADDRESS_LATENCY: read_value = {16'd0, status_latency};
             ADDRESS_PAIR_COUNT: read_value = status_pair_count;

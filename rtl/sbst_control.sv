@@ -15,6 +15,10 @@ module sbst_control #(
     output logic                         accept_enable,
     input  logic                         lower_window_ready,
     input  logic                         upper_window_ready,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic [7:0]                   lower_free_count,
+    input  logic [7:0]                   upper_free_count,
+    /* verilator lint_on UNUSEDSIGNAL */
     output logic [4:0]                   lower_offset,
     output logic [4:0]                   upper_offset,
     output logic                         lower_read_start,
@@ -37,7 +41,8 @@ module sbst_control #(
     output logic                         latency_valid,
     output logic [19:0]                  active_config,
     output logic                         record_pending,
-    output logic                         record_done
+    output logic                         record_done,
+    output logic                         stream_stopped
 );
 
     localparam logic [6:0] SLOT_LAST = 7'd127;
@@ -50,7 +55,7 @@ module sbst_control #(
     logic        both_ready;
     logic        empty_now;
     logic        config_changed;
-    logic        restart_pending;
+    logic        first_slot;
     logic        pair_valid;
     logic        pair_restart;
 
@@ -69,6 +74,10 @@ module sbst_control #(
     logic        record_request;
     logic [2:0]  record_age;
     logic        record_armed;
+
+    logic        buffer_full;
+    logic        stop_now;
+    logic        stop_seen;
 
     logic        latency_counting;
     logic [15:0] latency_count;
@@ -193,19 +202,20 @@ module sbst_control #(
     assign lower_offset = staged_offset_lower;
     assign upper_offset = staged_offset_upper;
 
-    // valid or bubble pair at each slot start; a restart rides on the next valid pair
+    // valid or bubble pair at each slot start; a restart goes on the pair of the slot that
+    // applies it, valid or bubble, and the first slot after a core reset restarts
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             pair_valid <= 1'b0;
             pair_restart <= 1'b0;
-            restart_pending <= 1'b1;
+            first_slot <= 1'b1;
             record_clear <= 1'b0;
             pair_count <= 32'd0;
             bubble_count <= 32'd0;
         end else if (advance & slot_last) begin
             pair_valid <= both_ready;
-            pair_restart <= both_ready & (restart_pending | config_changed);
-            restart_pending <= ~both_ready & (restart_pending | config_changed | empty_now);
+            pair_restart <= first_slot | config_changed | empty_now;
+            first_slot <= 1'b0;
             record_clear <= empty_now;
             if (both_ready) begin
                 pair_count <= pair_count + 32'd1;
@@ -262,6 +272,22 @@ module sbst_control #(
             end else if (advance & latency_counting) begin
                 latency_count <= latency_count + 16'd1;
             end
+        end
+    end
+
+    // stream stopped by a lead beyond the source rule
+    // a bubble next to a full buffer must be seen at two slot starts in a row, because a
+    // beat still in flight at the first can complete the lagging window.
+    assign buffer_full = (lower_free_count[7:1] == 7'd0) | (upper_free_count[7:1] == 7'd0);
+    assign stop_now = ~both_ready & ~empty_now & buffer_full;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            stop_seen <= 1'b0;
+            stream_stopped <= 1'b0;
+        end else if (advance & slot_last) begin
+            stop_seen <= stop_now;
+            stream_stopped <= stop_seen & stop_now;
         end
     end
 

@@ -1,5 +1,5 @@
 module sbst_status_sync #(
-    parameter int WIDTH = 265,
+    parameter int WIDTH = 266,
     parameter int HOLD_CYCLES = 64
 ) (
     input  logic             clk,

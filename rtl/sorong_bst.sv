@@ -118,13 +118,14 @@ module sorong_bst (
     logic [19:0]  active_config;
     logic         record_pending;
     logic         record_done;
+    logic         stream_stopped;
 
     // bundles
     logic [84:0]  config_fields;
     logic [84:0]  config_bundle;
     logic         config_update;
-    logic [264:0] status_fields;
-    logic [264:0] status_bundle;
+    logic [265:0] status_fields;
+    logic [265:0] status_bundle;
     logic         status_update;
 
     // scan chains are stitched after synthesis
@@ -218,6 +219,8 @@ module sorong_bst (
         .accept_enable(accept_enable),
         .lower_window_ready(lower_window_ready),
         .upper_window_ready(upper_window_ready),
+        .lower_free_count(lower_free_count),
+        .upper_free_count(upper_free_count),
         .lower_offset(lower_offset),
         .upper_offset(upper_offset),
         .lower_read_start(lower_read_start),
@@ -237,7 +240,8 @@ module sorong_bst (
         .latency_valid(latency_valid),
         .active_config(active_config),
         .record_pending(record_pending),
-        .record_done(record_done)
+        .record_done(record_done),
+        .stream_stopped(stream_stopped)
     );
 
     // datapath
@@ -420,10 +424,10 @@ module sorong_bst (
         .config_update(config_update)
     );
 
-    assign status_fields = {record_pending, record_done, latency_valid, fit_rejected, taps_valid, active_config, fit_gain_slope, fit_gain_intercept, fit_beta, fit_alpha, fit_rejected_count, fit_accepted_count, latency, bubble_count, pair_count};
+    assign status_fields = {stream_stopped, record_pending, record_done, latency_valid, fit_rejected, taps_valid, active_config, fit_gain_slope, fit_gain_intercept, fit_beta, fit_alpha, fit_rejected_count, fit_accepted_count, latency, bubble_count, pair_count};
 
     sbst_status_sync #(
-        .WIDTH(265),
+        .WIDTH(266),
         .HOLD_CYCLES(64)
     ) u_status_sync (
         .clk(clk_core),

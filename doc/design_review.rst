@@ -180,8 +180,8 @@ so.
      - An offset changed after 8 pairs of a 16-pair period mixed two
        alignments in one set of sums, so the fit matched neither.
      - A change of either offset, of K or of FIT_ENABLE, or a record start,
-       begins a new period at a pair boundary, abandons a running fit and
-       cancels a pending swap.
+       begins a new period at a pair boundary, cancels the swap of a running
+       fit, which is still counted, and cancels a pending swap.
      - Bench run offset_change.
      - pass: offset_change
    * - R2-3

@@ -152,7 +152,8 @@ port registers within 5% of the period (44.5 ps) of it.
 ``pclk`` enters at x = 52.428 um on the south edge, at the west end of the APB
 group. Its tree serves the 547 registers of the pclk domain (release) near
 that group, and the specification sets no target for it. pclk is asynchronous
-to clk_core. When the chip derives pclk by division, the divided clock itself
+to clk_core. The Sorong-BST interface document gives the range of the two
+clocks over which their handshakes work, and when either clock may stop. When the chip derives pclk by division, the divided clock itself
 must reach this pin, because the APB budgets are taken against it.
 
 

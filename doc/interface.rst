@@ -133,6 +133,17 @@ Every input except ``m_axis_tready`` is registered next to its pin, and every
 output comes from a register. ``m_axis_tvalid``, ``m_axis_tdata`` and
 ``m_axis_tlast`` come from the output registers of the FIFO.
 
+clk_core runs at up to 1.125 GHz and pclk at up to 100 MHz, the rates at which
+the block is timed. The handshakes between the two domains work while pclk runs
+faster than 1/16 of clk_core and slower than four times clk_core (see the
+specification, Configuration and status transfer), so with clk_core at 1.125
+GHz pclk must run above 70.3 MHz. Either clock may stop while the other runs,
+provided that it stops and starts again without a short pulse. The core then
+streams on with the configuration that it holds, the register file keeps its
+values, and the transfers resume when the clock restarts. Neither reset may be
+asserted while the other domain's clock is stopped, because the hold that
+follows it would then outlast no synchronizer delay.
+
 
 Stream input
 ============
@@ -163,7 +174,15 @@ strict alternation to bursts of 31 samples of one band. A source that leads by
 more can stop the stream (see Lead beyond the rule). To sustain the output rate
 the source delivers 32 samples of each band in every 128 cycles on average.
 When it falls behind, bubble pairs are issued, no output is produced for them,
-and nothing else changes.
+and nothing else changes. A source that offers a beat in every cycle fills
+every slot when it alternates strictly between the bands or sends fixed bursts
+of 1 to 31 samples of each band. An irregular interleave at that rate, such as
+a random choice of band or bursts of random length within the rule, can leave
+some slots as bubbles. A full buffer of one band stops the other band too, and
+the lagging window can then complete within the two edges before a slot start,
+too late for that slot's window check (see Lead beyond the rule). The pair
+starts at the next slot start instead, so such a source loses output rate but
+no samples.
 
 A record of L\ :sub:`b` samples per band, read with offsets off\ :sub:`b`
 that stay constant, gives P valid pairs and 64 P output samples, with
@@ -674,8 +693,12 @@ status registers together. One read returns values from one transfer, but two
 reads can fall on either side of a transfer, so FIT_PHASE_INTERCEPT and
 FIT_PHASE_SLOPE, for example, can come from different fits. FIT_COUNT read
 before and after a group of reads shows whether a fit was accepted in between.
-While both domains run, a status value is at most about 200 ns old (two
-handshake rounds, an estimate).
+Every field travels in the same bundle, so while both domains run a change of
+any field at a clk_core edge reaches the status registers within 9 clk_core
+and 9 pclk cycles (98.0 ns at the rated clocks), or 11 clk_core and 12 pclk
+cycles (129.8 ns) when a first synchronizer flop resolves late, and a value
+read is at most that old. The steps are those of the transfer part under Lead
+beyond the rule.
 
 RECORD_PENDING is the exception. It is set in the pclk domain by the write of
 RECORD_START, so a read after the write returns 1. It is cleared by a status
@@ -780,8 +803,8 @@ Register reset alone
      - ``apb_pready`` is low from the fourth pclk edge after ``presetn``
        falls until the fourth edge after it rises, so no access completes
        while the register file is in reset. An access whose setup phase is
-       in the first pclk cycle after ``presetn`` rises completes after three
-       wait states (four when the first synchronizer flop resolves late), and
+       sampled at the first pclk edge after ``presetn`` rises completes after
+       three wait states (four when the first synchronizer flop resolves late), and
        a write in it takes effect like any other.
    * - RW registers and the core
      - The register file returns to its reset values. The first configuration
@@ -849,8 +872,9 @@ Configuration and the pairs
      - offset_change (OFFSET_UPPER from 0 to 1 after 9 of 16 pairs, fits at
        pairs 23 and 39)
    * - ACCUM_LENGTH or FIT_ENABLE change inside an accumulation period
-     - The same restart. While FIT_ENABLE is 0 nothing is accumulated, no fit
-       runs and the taps in use stay.
+     - The same restart. While FIT_ENABLE is 0 no period is accumulated and
+       the taps in use stay. The fit of a period that ended before the change
+       still runs and is counted.
      - length_change (K from 16 to 20 after 8 pairs, no fit at pair 15,
        fits at pairs 27 and 47), fit_pause (FIT_ENABLE low from pair 45 to
        72 with K = 24 and taps in use, FIT_COUNT held, then the restart,

@@ -472,11 +472,14 @@ accepted fit are in use, so at most one swap is pending. With K = 16 that
 period ends at pair e + 16 and waits about one slot. A rejected fit frees the
 fit unit at once.
 
-A restart begins a new period at a pair boundary. It clears the sums, abandons
-a running fit and cancels a pending swap. A change of either offset, of K or of
+A restart begins a new period at a pair boundary. It clears the sums, cancels
+the swap of a running fit, which is still counted, and cancels a pending swap.
+A restart that cancels a pending swap frees the snapshot waiting behind it,
+which is then fitted at once. A change of either offset, of K or of
 FIT_ENABLE, and a record start, cause a restart at the pair of the slot where
-they are applied. With FIT_ENABLE at 0 nothing is accumulated and no fit runs,
-and the taps in use stay.
+they are applied, valid or bubble. While FIT_ENABLE is 0 no period is
+accumulated and the taps in use stay. The fit of a period that ended before
+the change still runs and is counted.
 
 
 Sequencing and stall
@@ -595,9 +598,13 @@ wait on the core. The status bundle is 266 bits wide. The stop flag is its bit
 its own. After ``presetn`` ends, the configuration request is held low
 for 16 pclk cycles and until the synchronized acknowledge is low. After
 ``core_rst_n`` ends, the status request is held low for 64 clk_core cycles and
-until the synchronized acknowledge is low. Each hold is longer than the other
-side's synchronizer delay, so the other side always sees the request low
-between two transfers. A receiver leaves its own reset with its acknowledge
+until the synchronized acknowledge is low. A request that a reset cuts short
+can still be taken up to four cycles of the receiving clock after it falls,
+when a first synchronizer flop resolves late, so each hold must outlast four
+cycles of the other clock. The 16 pclk cycles do so while pclk runs slower
+than four times clk_core, and the 64 clk_core cycles while pclk runs faster
+than 1/16 of clk_core. Within that range the other side always sees the
+request low between two transfers. A receiver leaves its own reset with its acknowledge
 high and takes a bundle only after it has seen the request low. A request still
 high after a short reset may belong to a bundle that the sender is reloading,
 so taking it would risk a bundle caught while it changes. The synchronizers are ``sbst_synchronizer`` (two

@@ -8,8 +8,7 @@ include scripts/checks.mk
 include tests/sim/sim.mk
 include tests/units/units.mk
 include tests/formal/formal.mk
-include eco/eco.mk
-include eco/bench.mk
+include tests/bench/bench.mk
 
 .PHONY: all ci function model-check cases-check tables-check bench early own-checks picture ir-picture signoff
 
@@ -22,12 +21,13 @@ model-check:
 
 cases-check:
 	$(PYTHON) model/generate_cases.py --check
+	$(PYTHON) tests/bench/generate_cases.py --check
 
 tables-check:
 	$(PYTHON) rtl/gen/gen_twiddles.py --check
 
 # bench, coverage and mutants on the RTL
-bench:
+bench: bench-tb
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 function: model-check cases-check tables-check unit-handshake formal-mutants formal-selftest bench bench-random-start bench-interface
@@ -43,14 +43,14 @@ own-checks: check-own-all check-own-selftest sim-four-state sim-scan-shift check
 # modes, then the project's own checks on the final database and netlist, timed on the
 # extracted parasitics. Every step runs whatever the one before gave; the target fails
 # if any of them failed. SIGNOFF_RECORD=1 writes the run's figures to runs/signoff.csv.
-signoff: views
+signoff: views bench-tb
 	status=0; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks CHECK_SPEF=$(VIEWS_DIR)/sorong_bst_slow.spef || status=1; \
 	exit $$status
 
-ci: function early eco-bench-ci
+ci: function early
 
 # the README's picture of the routed design
 picture:

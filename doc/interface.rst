@@ -837,7 +837,8 @@ Where requests meet
 The tables below give the outcome wherever two requests can meet on one
 register, memory, port or handshake, or say that their order is free. The
 bench runs are those of the top-level testbench, named as in the case folders
-(``tests/cases``), and the handshake unit bench (``tests/units``), which resets
+(``tests/cases``, and ``tests/bench/cases`` for the runs of the project's bench),
+and the handshake unit bench (``tests/units``), which resets
 either side of both handshakes 200 times in mid-transfer for each of its four
 seeds. Besides the twelve runs of the sign-off bench, the testbench has one run
 for each case that those leave open, named in the rows below and run on the RTL
@@ -949,7 +950,8 @@ Record start
    * - Record start and a running fit or a pending swap
      - As for any restart, below.
      - restart_fit (a record start at e + 17 while the snapshot of pair
-       e + 16 waits)
+       e + 16 waits), bubble_record (a record start at a bubble slot while
+       the snapshot of pair 31 waits)
 
 Fit and taps
 ------------
@@ -987,17 +989,26 @@ Fit and taps
      - workload, cross_zero (the fit fills the bank that the correction has
        just left), backpressure (taps written while its slow sink stalls the
        datapath, never put into use there)
-   * - Restart at valid pair p and the fit of a period that ended at valid
-       pair e < p
+   * - Restart and the fit of a period that ended at valid pair e < p, where
+       p is the first valid pair issued at or after the slot start that
+       applies the restart
      - The fit is counted once in FIT_COUNT, as accepted or rejected by its
        own thresholds, and an accepted one sets the four fit registers and
-       clears FIT_REJECTED, whether or not its taps are ever used. For
+       clears FIT_REJECTED, whether or not its taps are ever used. A snapshot
+       that waits behind the cancelled swap is fitted from the slot start that
+       applies the restart, also when no valid pair follows. For
        p <= e + 17 the swap is cancelled and the taps in use stay. For
        p > e + 20 the taps are in use from e + 17 as usual. For p between
        e + 18 and e + 20 whether the swap is made is free. A period that the
        restart cuts short gives no fit and no count.
      - restart_fit (K = 16, restarts at e + 1 to e + 7 while the fit runs, at
-       e + 17, at e + 19 with either outcome and at e + 21)
+       e + 17, at e + 19 with either outcome and at e + 21), bubble_record,
+       bubble_offset, bubble_length and bubble_enable (K = 16, valid pairs 0
+       to 31 and then only bubbles, the snapshot of pair 31 waiting behind
+       the swap of pair 15's fit; a record start, OFFSET_LOWER written 9, K
+       written 20, or FIT_ENABLE written 0 and then 1, and FIT_COUNT must read
+       2 with the fit of pair 31 within 481 clk_core and 19 pclk cycles of the
+       pclk edge that completes the first write, 617.6 ns at the rated clocks)
    * - Swap at pair e + 17 and a stall
      - The swap waits for the advancing cycle in which pair e + 17 reaches the
        correction, so no pair sees two banks.
@@ -1064,7 +1075,7 @@ Streams and stalls
        the last beat, and the ports, PAIR_COUNT, the rise of BUBBLE_COUNT,
        STATUS, FIT_COUNT, LATENCY, ACTIVE_CONFIG and the fit registers are
        checked, and each following record is compared with the model). The
-       ECO bench reads STOPPED on the patched RTL: lead_beyond checks 1 at
+       project's bench (``tests/bench``) also reads STOPPED: lead_beyond checks 1 at
        each stop and 0 after each end, each within the delay given under Lead
        beyond the rule; lead_no_stop leads by 34 to 36 samples without a stop,
        twice with a slot start that finds a full buffer beside a short window,

@@ -363,6 +363,22 @@ def check_restart_rules():
     return restarted and cancelled and flagged, "; ".join(details)
 
 
+def check_bubble_restart():
+    # K = 16 and the source idle after pair 31: the swap of pair 15's fit waits for pair 32, and
+    # the snapshot of pair 31 behind it, until the record start restarts at a bubble slot
+    lower, upper, _ = fit_run(pairs=32)
+    events = [model.Event(32, len(lower), len(upper), model.ADDRESS_CONTROL, 3)]
+    core = model.run(lower, upper, events, strict=False)
+    status = dict(core.status())
+    fits = [f.last_pair for f in core.completed_fits()]
+    last = core.fits[-1].result
+    passed = (fits == [15, 31] and status[model.ADDRESS_FIT_COUNT] == 2 and not status[model.ADDRESS_STATUS] & 1
+              and status[model.ADDRESS_FIT_PHASE_INTERCEPT] == last.alpha & 0xFFFFFFFF and not core.swaps)
+    return passed, ("record start after pair 31 with no valid pair after it: fits of pairs %s counted, FIT_COUNT "
+                    "0x%08x, TAPS_VALID %d, %d swaps left" % (fits, status[model.ADDRESS_FIT_COUNT],
+                                                             status[model.ADDRESS_STATUS] & 1, len(core.swaps)))
+
+
 def check_record_start():
     generator = signals.make_generator(41)
     components = cases.scene(generator)
@@ -426,6 +442,7 @@ CHECKS = [
     ("fit_convergence", check_fit_convergence),
     ("tap_timing", check_tap_timing),
     ("restart_rules", check_restart_rules),
+    ("bubble_restart", check_bubble_restart),
     ("record_start", check_record_start),
     ("bubble_independence", check_bubble_independence),
 ]
@@ -504,6 +521,22 @@ def inject_no_swap_cancel():
     model.Core.restart = restart
 
 
+def inject_restart_at_next_pair():
+    restart = model.Core.restart
+    process_pair = model.Core.process_pair
+
+    def deferred(self, pair):
+        self.restart_due = True
+
+    def process(self):
+        if getattr(self, "restart_due", False):
+            self.restart_due = False
+            restart(self, self.pair_count)
+        process_pair(self)
+    model.Core.restart = deferred
+    model.Core.process_pair = process
+
+
 def inject_stale_record():
     model.Core.set_record_base = lambda self, lower_sent, upper_sent: None
 
@@ -525,6 +558,7 @@ INJECTIONS = {
     "least_squares_weight": inject_least_squares_weight,
     "tap_delay": inject_tap_delay,
     "no_swap_cancel": inject_no_swap_cancel,
+    "restart_at_next_pair": inject_restart_at_next_pair,
     "stale_record": inject_stale_record,
     "bubble_advances_pair": lambda: None,
 }

@@ -403,52 +403,26 @@ STATUS_READS = (model.ADDRESS_STATUS, model.ADDRESS_FIT_COUNT, model.ADDRESS_PAI
                 model.ADDRESS_ACTIVE_CONFIG, model.ADDRESS_FIT_PHASE_INTERCEPT,
                 model.ADDRESS_FIT_PHASE_SLOPE, model.ADDRESS_FIT_GAIN_INTERCEPT,
                 model.ADDRESS_FIT_GAIN_SLOPE)
-# a snapshot freed by a cancelled swap is fitted at a time that the document leaves open
+# restart_fit's checkpoints after its restarts
 RESTART_READS = (model.ADDRESS_STATUS, model.ADDRESS_PAIR_COUNT, model.ADDRESS_ACTIVE_CONFIG)
 
 
 class InterfaceCore(model.Core):
-    """The model's core under the restart rule of the interface document.
-
-    Every period that ends is fitted and counted, also when a restart cancels its swap, so a
-    snapshot that waits for a swap that a restart cancels is fitted after the restart. Until the
-    next pair it is unsettled, and a reading that depends on it is refused. dropped_swaps names
-    swaps that a restart between e + 18 and e + 20 keeps from use, which the document allows."""
+    """The model's core for the interface cases, which accept every outcome that the document
+    allows instead of refusing timing-dependent ones. dropped_swaps names swaps that a restart
+    between e + 18 and e + 20 keeps from use."""
 
     def __init__(self, lower, upper, dropped_swaps=()):
         super().__init__(lower, upper, strict=False)
         self.dropped_swaps = set(dropped_swaps)
-        self.unsettled = []
-        self.hidden = []
-
-    def restart(self, pair):
-        waiting = [pending for pending in self.fits if pending.start_pair >= pair]
-        for pending in waiting:
-            pending.start_pair = pair - 1
-        self.unsettled += waiting
-        super().restart(pair)
 
     def process_pair(self):
-        self.unsettled = []
         if self.swaps and self.swaps[0][0] == self.pair_count and self.pair_count in self.dropped_swaps:
             self.swaps.pop(0)
         super().process_pair()
 
-    def settle(self):
-        if self.restart_next:
-            self.restart(self.pair_count)
-            self.restart_next = False
-
-    def completed_fits(self):
-        return [f for f in super().completed_fits() if f not in self.hidden]
-
     def readings(self, addresses=STATUS_READS):
         values = dict(self.status())
-        self.hidden = self.unsettled
-        before = dict(self.status())
-        self.hidden = []
-        for address in addresses:
-            assert values[address] == before[address], "register 0x%03x waits for an unsettled fit" % address
         return [(address, values[address]) for address in addresses]
 
 
@@ -549,7 +523,6 @@ def drive(case, choice, dropped):
         # the stream stands at the stop point until the record start or the core reset, and
         # the event carries the number of output beats that have left by then
         if event.kind in LEAD_KINDS:
-            core.settle()
             readings.append(core.readings())
             event.data = len(earlier_outputs) + len(core.outputs)
 
@@ -558,7 +531,6 @@ def drive(case, choice, dropped):
             if event.address == model.ADDRESS_CONTROL and event.data & 2:
                 core.set_record_base(event.lower_sent - epoch[0], event.upper_sent - epoch[1])
         elif event.kind == KIND_CHECKPOINT:
-            core.settle()
             readings.append(core.readings(event.reads))
         elif event.kind in (KIND_RECORD_APB_RESET_EARLY, KIND_RECORD_APB_RESET_LATE):
             # presetn returns the register file to its defaults, which the core already applies

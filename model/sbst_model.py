@@ -522,7 +522,6 @@ class PendingFit:
         self.last_pair = last_pair
         self.start_pair = start_pair
         self.result = result
-        self.abandoned = False
 
 
 class PairRecord:
@@ -538,7 +537,6 @@ class Core:
         self.upper = upper
         self.registers = Configuration()
         self.config = Configuration()
-        self.restart_next = True
         self.pair_count = 0
         self.record_pair = 0
         self.lower_base = 0
@@ -593,19 +591,19 @@ class Core:
         else:
             raise ValueError("write to 0x%03x is not modeled" % address)
 
-        if registers.restart_fields() != self.config.restart_fields():
-            self.restart_next = True
+        changed = registers.restart_fields() != self.config.restart_fields()
         if (registers.power_threshold, registers.cross_threshold) != (
                 self.config.power_threshold, self.config.cross_threshold):
             self.check_settled(self.pair_count, "threshold change", started_only=False)
         self.config = registers.copy()
 
+        # The restart applies at the slot start that applies the write, which is a bubble when
+        # no pair is ready, so it does not wait for the next valid pair.
         if address == ADDRESS_CONTROL and data & 2:
-            self.record_start()
-
-    def record_start(self):
-        self.record_pair = 0
-        self.restart_next = True
+            self.record_pair = 0
+            changed = True
+        if changed:
+            self.restart(self.pair_count)
 
     def set_record_base(self, lower_sent, upper_sent):
         self.lower_base = lower_sent
@@ -615,7 +613,7 @@ class Core:
 
     def check_settled(self, pair, reason, started_only=True):
         for pending in self.fits:
-            if pending.abandoned or (started_only and pending.start_pair >= pair):
+            if started_only and pending.start_pair >= pair:
                 continue
             if self.strict and pair <= pending.last_pair + SETTLE_PAIRS:
                 raise AmbiguousTiming("%s at pair %d while the fit of pair %d may still run"
@@ -623,9 +621,11 @@ class Core:
 
     def restart(self, pair):
         self.check_settled(pair, "restart")
+        # A snapshot that waits for a swap at or after the restart is fitted at once and counted,
+        # and the restart cancels its swap with the one it waited for.
         for pending in self.fits:
             if pending.start_pair >= pair:
-                pending.abandoned = True
+                pending.start_pair = pair - 1
         self.swaps = [swap for swap in self.swaps if swap[0] < pair]
         self.sums = [(0, 0, 0)] * CROSSOVER_BINS
         self.period_pairs = 0
@@ -662,9 +662,6 @@ class Core:
 
     def process_pair(self):
         pair = self.pair_count
-        if self.restart_next:
-            self.restart(pair)
-            self.restart_next = False
         if self.swaps and self.swaps[0][0] == pair:
             self.active_taps = self.swaps.pop(0)[1]
             self.taps_valid = 1
@@ -706,7 +703,7 @@ class Core:
     # status
 
     def completed_fits(self):
-        return [f for f in self.fits if not f.abandoned and f.start_pair < self.pair_count]
+        return [f for f in self.fits if f.start_pair < self.pair_count]
 
     def status(self):
         accepted = rejected = 0

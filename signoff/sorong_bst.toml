@@ -53,6 +53,15 @@ top = "sorong_bst_scan_hold_tb"
 files = ["tb/sorong_bst_scan_hold_tb.sv"]
 plusargs = ["+pair=6", "+pair=7"]
 
+# STOPPED at the stops of lead_beyond and lead_offset, through the leads of lead_no_stop and
+# across presetn in lead_apb_reset, and the restarts at a bubble slot of the bubble cases
+# (tests/bench/sorong_bst_full_tb.patch on a copy of the bench, made by make bench-tb)
+[[extra_bench]]
+top = "sorong_bst_full_tb"
+files = ["build/bench_tb/sorong_bst_full_tb.sv"]
+plusargs = ["+test=lead_beyond", "+test=lead_no_stop", "+test=lead_offset", "+test=lead_apb_reset",
+            "+test=bubble_record", "+test=bubble_offset", "+test=bubble_length", "+test=bubble_enable"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
@@ -134,6 +143,36 @@ says = "FAIL m_axis_tdata"
 patch = "tests/faults/control_ignores_fit_enable.patch"
 command = "make bench-interface"
 says = "FAIL C-3 fit_pause"
+
+# a restart at a bubble slot carried to the next valid pair
+[[fault]]
+patch = "tests/faults/restart_on_valid_pair.patch"
+command = "make bench-interface INTERFACE_CASES=C-17"
+says = "FAIL C-17 bubble_record"
+
+# the stop flag set at one candidate slot start, without stop_seen (ST-6)
+[[fault]]
+patch = "tests/faults/stop_at_one_candidate.patch"
+command = "make bench-interface INTERFACE_CASES=C-14"
+says = "FAIL C-14 lead_no_stop"
+
+# STATUS bit 4 taken from bundle bit 264 instead of 265
+[[fault]]
+patch = "tests/faults/status_wrong_bundle_bit.patch"
+command = "make bench-interface INTERFACE_CASES=C-16"
+says = "FAIL C-16 lead_apb_reset"
+
+# the stop flag kept by a valid pair, cleared only by a record start or a core reset (ST-8)
+[[fault]]
+patch = "tests/faults/stop_kept_by_valid_pair.patch"
+command = "make bench-interface INTERFACE_CASES=C-15"
+says = "FAIL C-15 lead_offset"
+
+# STOPPED read as 1 from presetn until the first status transfer after it (ST-5)
+[[fault]]
+patch = "tests/faults/stopped_before_first_status.patch"
+command = "make bench-interface INTERFACE_CASES=C-16"
+says = "FAIL C-16 lead_apb_reset"
 
 # core of the outline fixed at RTL freeze (198.288 x 123.930 um); the die is a locked goal
 [[goal]]

@@ -6,7 +6,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-from random_start import BENCH, REPOSITORY, build
+from random_start import REPOSITORY, build
 
 SUMMARY = re.compile(r"^(\w+): (\d+) beats taken, stream at (\d+) of (\d+), .*, (\d+) errors$")
 MATCHED = re.compile(r"^\w+: output and status match (outcome \d+ of \d+)$")
@@ -15,6 +15,7 @@ HELD = re.compile(r"^\w+: block \d+ held at beat \d+ .* in which pair (\d+) reac
 STOPPED = re.compile(r"^\w+: (\w+) band (\d+) samples ahead stopped the stream at PAIR_COUNT (\d+) .*, then a ([\w ]+)$")
 CANCELLED = re.compile(r"^\w+: FIT_ENABLE low from pair (\d+) after the case's (\d+) beats .* the fit of pair (\d+) was "
                        r"cancelled")
+FREED = re.compile(r"^\w+: FIT_COUNT (\w+) read ([\d.]+) ns after the write at pair (\d+), bound ([\d.]+) ns")
 TROUBLE = re.compile(r"^%Error|Assertion failed|BENCH FAIL", re.M)
 PERIOD = "+period_ns=0.889"
 
@@ -33,6 +34,13 @@ CASES = (
     ("C-11", "record_core_reset"),
     ("C-12", "lead_beyond"),
     ("C-13", "offset_range"),
+    ("C-14", "lead_no_stop"),
+    ("C-15", "lead_offset"),
+    ("C-16", "lead_apb_reset"),
+    ("C-17", "bubble_record"),
+    ("C-18", "bubble_offset"),
+    ("C-19", "bubble_length"),
+    ("C-20", "bubble_enable"),
 )
 
 
@@ -74,6 +82,8 @@ def simulate(program, work, test, seed, timeout):
     for match in filter(None, map(CANCELLED.match, lines)):
         details.append(f"after {match[2]} beats and a core reset, FIT_ENABLE low at pair {match[1]} cancelled "
                        f"the swap of the fit of pair {match[3]}")
+    for match in filter(None, map(FREED.match, lines)):
+        details.append(f"FIT_COUNT {match[1]} {match[2]} ns after the write at pair {match[3]} (bound {match[4]} ns)")
     return True, f"{name}: {', '.join(details)}, {time.monotonic() - began:.1f} s"
 
 
@@ -81,19 +91,17 @@ def main():
     parser = argparse.ArgumentParser(description="The interface document's cases as bench runs on the RTL.")
     parser.add_argument("--rtl", default=str(REPOSITORY / "rtl"))
     parser.add_argument("--macros", default=str(REPOSITORY / "rtl" / "macros"))
-    parser.add_argument("--bench", default=str(BENCH), help="bench file, its module named as the file")
+    parser.add_argument("--bench", required=True, help="the project's bench, its module named as the file")
     parser.add_argument("--build", required=True)
     parser.add_argument("--cases", default="all", help="all, or case names such as C-1,C-8")
-    parser.add_argument("--extra-cases", default="", help="more cases of that bench, such as C-14=lead_no_stop")
     parser.add_argument("--stall-seeds", default="1,2,3,4,5,6,7,8",
                         help="source and sink seeds of C-9, each a run of its own")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=300)
     arguments = parser.parse_args()
 
-    known = CASES + tuple(tuple(item.split("=", 1)) for item in arguments.extra_cases.split(",") if "=" in item)
-    chosen = [case for case in known if arguments.cases == "all" or case[0] in arguments.cases.split(",")]
-    unknown = set(arguments.cases.split(",")) - {case[0] for case in known} - {"all"}
+    chosen = [case for case in CASES if arguments.cases == "all" or case[0] in arguments.cases.split(",")]
+    unknown = set(arguments.cases.split(",")) - {case[0] for case in CASES} - {"all"}
     if unknown or not chosen:
         print(f"FAIL unknown cases {sorted(unknown)}" if unknown else "FAIL no case chosen")
         return 1

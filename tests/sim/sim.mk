@@ -6,7 +6,7 @@ RTL_DIR ?= $(CURDIR)/rtl
 
 # The netlist is the flow's newest in FLOW_RESULTS, or SIM_NETLIST (a netlist or database).
 # SIM_RUNS=rtl or SIM_RUNS=netlist runs one side of the four-state check, and RTL_DIR points
-# its rtl side and bench-random-start at another copy of the RTL.
+# its rtl side, bench-random-start and bench-interface at another copy of the RTL.
 # SIM_FORCE_UNKNOWN=NAME reads one checked output as unknown, and SIM_BREAK_CHAIN=N leaves one
 # flip-flop out of chain N in the simulation copy, to show each check failing.
 SIM_ARGUMENTS = --results $(FLOW_RESULTS) --platform $(FLOW_HOME)/platforms/asap7 \
@@ -29,20 +29,21 @@ sim-scan-shift:
 	$(SIM_PYTHON) tests/sim/run.py scan-shift $(SIM_ARGUMENTS) \
 		$(if $(SIM_BREAK_CHAIN),--break-chain $(SIM_BREAK_CHAIN) --build $(SIM_BUILD)/fault,--build $(SIM_BUILD))
 
-# the bench on the RTL from random start states and from all ones, register-file words included
+# the project's bench on the RTL from random start states and from all ones, register-file
+# words included
 RANDOM_START_TESTS ?= workload,sink_half,backpressure,gaps,offset31,core_reset,apb_reset,fit_swap,clipped,record,offset_change,cross_zero
 RANDOM_START_SEEDS ?= 1,2,3,4,5,6,7,8
 
-bench-random-start:
-	$(SIM_PYTHON) tests/sim/random_start.py --rtl $(RTL_DIR) --build $(SIM_BUILD)/random_start \
-		--tests $(RANDOM_START_TESTS) --seeds $(RANDOM_START_SEEDS)
+bench-random-start: bench-tb
+	$(SIM_PYTHON) tests/sim/random_start.py --rtl $(RTL_DIR) --macros $(RTL_DIR)/macros --bench $(BENCH_TB) \
+		--build $(SIM_BUILD)/random_start --tests $(RANDOM_START_TESTS) --seeds $(RANDOM_START_SEEDS)
 
-# the interface document's cases of requests that meet, one bench run each on the RTL (C-9 on
-# several seeds); INTERFACE_CASES=C-1,C-8 runs some of them
+# the interface document's cases of requests that meet, one run each of the project's bench on
+# the RTL (C-9 on several seeds); INTERFACE_CASES=C-1,C-8 runs some of them
 INTERFACE_CASES ?= all
 
 .PHONY: bench-interface
 
-bench-interface:
-	$(SIM_PYTHON) tests/sim/interface_cases.py --rtl $(RTL_DIR) --build $(SIM_BUILD)/interface \
-		--cases $(INTERFACE_CASES)
+bench-interface: bench-tb
+	$(SIM_PYTHON) tests/sim/interface_cases.py --rtl $(RTL_DIR) --macros $(RTL_DIR)/macros --bench $(BENCH_TB) \
+		--build $(SIM_BUILD)/interface --cases $(INTERFACE_CASES)

@@ -6,8 +6,14 @@ set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # scan on
-# Shift mode holds scan_en high, which also opens every clock gate through its SE pin.
-set_case_analysis 1 [get_ports scan_en]
+set scan_flops [get_cells -filter "ref_name =~ SDF*"]
+if {![llength $scan_flops]} {
+    error "shift constraints: no scan flip-flops (SDF*) in the design"
+}
+# scan_en is held at 1 on the SE pins of the scan flip-flops, not on the port. OpenSTA passes
+# no rising edge through a clock gate whose SE is held at 1, so a constant on the port would
+# leave every register under a gate unclocked. The gates' SE pins stay free and pass the clock.
+set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "name == SE"]
 
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
@@ -32,6 +38,11 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 4000 [concat $core_scan_in [get_ports scan_en]]
 set_input_delay {*}$core_outside -min 0 [concat $core_scan_in [get_ports scan_en]]
+# scan_en reaches the clock gates of both clocks, so it is timed against each gate's own clock and never across.
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 set_output_delay {*}$core_outside -max 4000 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[7]}]

@@ -18,16 +18,47 @@ foreach line [split $messages "\n"] {
         lappend failures $line
     }
 }
-# OpenSTA passes no clock edge through a clock gate whose SE is held high, which leaves every
-# gated register of the shift mode unclocked. The endpoints are counted with scan_en free.
-if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
-}
 estimate_parasitics -placement
-tee -quiet -variable messages {check_setup -verbose -unconstrained_endpoints}
+
+# endpoints and register clocks
+# check_setup prints nothing when it passes, so its result is read as well and a failure
+# without a summary that parses counts as one.
+set passed [tee -quiet -variable messages {check_setup -verbose -no_clock -unconstrained_endpoints}]
 puts -nonewline $messages
-if {[regexp {There (is|are) [0-9]+ unconstrained endpoints?} $messages summary]} {
-    lappend failures $summary
+set summaries 0
+foreach line [split $messages "\n"] {
+    if {[regexp {There (is|are) [0-9]+ (unconstrained endpoints?|unclocked register/latch pins?)} $line summary]} {
+        lappend failures $summary
+        incr summaries
+    } elseif {[string trim $line] ne "" && ![string match "  *" $line]} {
+        lappend failures "check_setup: $line"
+    }
+}
+if {$passed ne "1" && $summaries == 0} {
+    lappend failures "check_setup failed ($passed) without a summary that parses"
+}
+
+# A register clock pin that sees only one edge of its clock counts as unclocked. check_setup
+# misses it, because a clock gate whose SE is held at 1 still passes the falling edge.
+set registers [all_registers -clock_pins]
+set unclocked {}
+foreach pin $registers {
+    foreach transition {rise fall} {
+        set arrival [get_property $pin arrival_max_$transition]
+        if {![string is double -strict $arrival] || [regexp -nocase {inf} $arrival]} {
+            lappend unclocked [get_full_name $pin]
+            break
+        }
+    }
+}
+puts "$mode constraints: [expr {[llength $registers] - [llength $unclocked]}] of [llength $registers]\
+    register clock pins clocked"
+if {[llength $registers] == 0} {
+    lappend failures "no register clock pins found"
+}
+if {[llength $unclocked] > 0} {
+    lappend failures "[llength $unclocked] register clock pins without both clock edges, e.g.\
+        [lrange $unclocked 0 2]"
 }
 
 foreach failure $failures {

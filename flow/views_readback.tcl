@@ -274,6 +274,25 @@ switch $session {
         mark "begin sdc"
         read_sdc $::env(CHECK_SDC)
         mark "end sdc"
+
+        # both clock edges at every register
+        # A clock gate whose SE is held at 1 passes only the falling edge, which leaves its
+        # registers out of every check without a warning.
+        set registers [all_registers -clock_pins]
+        set unclocked 0
+        foreach pin $registers {
+            foreach transition {rise fall} {
+                set arrival [get_property $pin arrival_max_$transition]
+                if {![string is double -strict $arrival] || [regexp -nocase {inf} $arrival]} {
+                    incr unclocked
+                    break
+                }
+            }
+        }
+        mark "registers: [expr {[llength $registers] - $unclocked}] of [llength $registers] clock pins clocked"
+        if {$unclocked > 0 || [llength $registers] == 0} {
+            error "$unclocked of [llength $registers] register clock pins unclocked"
+        }
         report_checks -path_delay min_max -group_path_count 1 -format full_clock_expanded
         report_worst_slack -max
         report_worst_slack -min

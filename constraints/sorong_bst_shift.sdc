@@ -38,11 +38,13 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 4000 [concat $core_scan_in [get_ports scan_en]]
 set_input_delay {*}$core_outside -min 0 [concat $core_scan_in [get_ports scan_en]]
-# scan_en reaches the clock gates of both clocks, so it is timed against each gate's own clock and never across.
+# scan_en reaches the clock gates of both clocks, so it is timed against each gate's own
+# clock. The tester changes it against the clock of the chain that shifts, so into the other
+# clock's gates it is bounded by one shift period instead of the crossings' core period.
 set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks pclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_core]
 set_output_delay {*}$core_outside -max 4000 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[7]}]

@@ -1,19 +1,19 @@
 name,figure,value
 sorong_bst,bench_cycles_per_block,128
 sorong_bst,bench_latency_cycles,386
-sorong_bst,cell_area_um2,12208.1
+sorong_bst,cell_area_um2,12220.1
 sorong_bst,core_area_um2,24573.8
 sorong_bst,die_area_um2,25382.7
-sorong_bst,excepted_endpoints,1424
-sorong_bst,exceptions,18
-sorong_bst,hold_slack_ns,0.008201
+sorong_bst,excepted_endpoints,2343
+sorong_bst,exceptions,20
+sorong_bst,hold_slack_ns,0.010754
 sorong_bst,max_delays_ns,10.889
 sorong_bst,period_ns,0.889
-sorong_bst,power_mw,106.29
-sorong_bst,setup_slack_ns,0.012046
-sorong_bst,synth_cells,75024
-sorong_bst,timed_endpoints,51524
-sorong_bst,wire_length_um,345102
+sorong_bst,power_mw,106.643
+sorong_bst,setup_slack_ns,0.007591
+sorong_bst,synth_cells,74446
+sorong_bst,timed_endpoints,51829
+sorong_bst,wire_length_um,345094
 sorong_bst_eco,bench_cycles_per_block,128
 sorong_bst_eco,bench_latency_cycles,386
 sorong_bst_eco,cell_area_um2,12217

@@ -5,6 +5,7 @@ import re
 from check_common import BUFFER, FLOP, CheckError, load, placed, register_path, run, verdict
 
 CONTROL_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "control_registers.txt")
+STATUS_LIST = os.path.join(os.path.dirname(os.path.abspath(__file__)), "control_registers_status.txt")
 
 # Patterns end a register's path without bit indexes, and a flop that matches neither the
 # control list nor this one stops the check.
@@ -106,7 +107,7 @@ def check():
     parser.add_argument("database")
     parser.add_argument("--max-loads", type=int, default=24)
     parser.add_argument("--show", type=int, default=15, help="rows of the table, largest first")
-    parser.add_argument("--control-list", action="append", default=[CONTROL_LIST],
+    parser.add_argument("--control-list", action="append", default=[CONTROL_LIST, STATUS_LIST],
                         help="more patterns of control registers, a file of one per line")
     parser.add_argument("--against", help="a database that an ECO started from: only the flops whose "
                         "loads the ECO changed, or that it added, are judged")

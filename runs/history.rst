@@ -179,3 +179,18 @@ clock group, which against run 018 takes the hold buffers from 7,222 to 2,586, t
 from 12,537.5 to 12,208.1 um2 and the power at TT from 106.37 to 106.29 mW. Its open items
 were those of release 1.2 with release 1.1's figures, and a stream stopped by a lead beyond
 the source rule, which no status bit reported.
+
+Status at release 1.2
+---------------------
+
+Release 1.2 is commit 348f22d (run 023, ``runs/023_release_1_2.rst``): release 1.1 with
+STATUS bit 4, STOPPED, added as a functional ECO on release 1.1's routed database. The RTL
+change was ``eco/rtl.patch``, which ``make eco`` applied to a copy of ``rtl/``, and
+``rtl/``, ``tb/`` and ``tests/cases/`` stayed release 1.1's. ``make eco-signoff`` gave
+**SIGNOFF OPEN**: 27 passed, equiv and rtl open on ``tool:`` rows under the ECO's name, and
+``--release`` failed on those two rows only (28 passed, record 17 of 17). Setup +12.0 ps at SS
+and hold +7.7 ps at FF in func. The shift figures of that run were taken with scan_en held at
+1 on the port, which turned off every clock gate in OpenSTA and left the gated registers
+untimed in shift. Its open items were the two comparisons, the stage spread (417.8 ps), the
+mutant survivors 17, 24 and 99, and register-file power. A restart applied at a bubble slot
+waited for the next valid pair in that RTL.

@@ -450,3 +450,13 @@ stage did not produce the figure.
      - none; DRC, LVS and router rules pass
      - 12,217 placed (81,387 cells); ECO 105 cells added, 11 removed, 0 moved, 238 nets rerouted
      - 023_release_1_2.rst
+   * - make signoff, release 1.3 (new layout: STOPPED in the RTL, restart at a bubble slot, clocked shift timing)
+     - 1686a4b
+     - sign-off, SIGNOFF OPEN (rtl open on its ``tool:`` row, equiv passes); folded comparisons pass
+     - +7.6 extracted, SS, func
+     - 0
+     - +10.8 extracted, FF
+     - 0
+     - none; DRC, LVS and router rules pass
+     - 12,220 placed (81,395 cells); 2,627 hold buffers
+     - 024_release_1_3.rst

@@ -83,8 +83,8 @@ The figures come from `make signoff` at 1686a4b (run 024) unless a row names ano
 | Bench, twelve runs | all pass | 16 of 16 items | `make signoff`, 1686a4b |
 | Project bench (STOPPED and restart cases), eight runs | all pass | pass as extra bench runs in coverage and mutants | `make signoff`, 1686a4b |
 | Gate-level runs, synthesized and final netlists | all pass | 24 of 24 items (random and all-ones starts) | `make signoff`, 1686a4b |
-| Interface cases C-1 to C-20 | all pass, STOPPED checked at every STATUS read | 20 of 20; C-17 to C-20 read FIT_COUNT 2 after 490 to 570 ns against 617.6 ns | `.ci/run` (`make bench-interface`), 1686a4b |
-| Bench from random start states | all pass | 108 of 108 | `.ci/run`, 1686a4b |
+| Interface cases C-1 to C-20 | all pass, STOPPED checked at every STATUS read | 20 of 20; C-17 to C-20 read FIT_COUNT 2 after 490 to 570 ns against 617.6 ns | `.ci/run` (`make bench-interface`), 1686a4b and 54044c6 |
+| Bench from random start states | all pass | 108 of 108 | `.ci/run`, 1686a4b and 54044c6 |
 | Coverage, lines and branches | 90% | 99.4% and 99.2% | `make signoff`, 1686a4b |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 with the extra benches; 17, 24 and 99 proved equivalent by `make formal-mutants` | `make signoff`, 1686a4b; `runs/020_mutant_survivors.rst` |
 | Planted faults | each caught | 8 of 8 | `make signoff`, 1686a4b |
@@ -151,8 +151,10 @@ bench-interface`), the flow through global placement with its constraint checks 
 modes (which fail on an unconstrained endpoint or on a register clock pin without both clock
 edges), macro and supply checks, the floorplan and scan check with its self-test, and `signoff
 run --early` on the globally placed database. `.ci/run` installs make, Python 3 and NumPy when
-they are missing. A clean clone of commit 1686a4b passed `.ci/run` with an empty `HOME` in
-991 s (16.5 minutes), within the 20-minute aim, with the release run's sign-off beside it. The flow through global placement and the mutants check
+they are missing. A clean clone of commit 54044c6 passed `.ci/run` with an empty `HOME` in
+1,208 s with nothing else running, just over the 20-minute aim, and a clean clone of 1686a4b
+in 991 s with the release run's sign-off beside it; run times on this machine have varied
+by about a fifth between clean clones before. The flow through global placement and the mutants check
 are most of it.
 
 Other targets: `make` or `make views` (the flow to GDS and the hand-off views in `build/views`:

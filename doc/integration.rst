@@ -296,9 +296,10 @@ request, and the other side takes the bundle on a rising request seen through
 a two-flop synchronizer and answers with an acknowledge through another. The
 pclk side repeats configuration transfers without pause, and the core repeats
 status transfers likewise. A round takes about 8 cycles of each clock, so a
-value written over APB is applied within about two rounds and one block-pair
-slot (128 clk_core cycles) after the write. This is an estimate from the
-handshake structure.
+value written over APB arrives in the core within about two rounds after the
+write, is staged eight advancing clk_core cycles before a slot start and is
+applied at that slot start, at most 136 advancing clk_core cycles after it
+arrives. The rounds are an estimate from the handshake structure.
 
 The constraints bound every path between the clocks to one clk_core period
 (889 ps) with clock latency ignored, and do not check hold there. The sign-off

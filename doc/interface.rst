@@ -664,10 +664,11 @@ A write updates its register at the end of the access, and a read that follows
 returns the new value. The value reaches the core with the next configuration
 transfer that starts after the write. A handshake round takes about 8 pclk and
 8 clk_core cycles, and a write can just miss the load of a round, so the value
-arrives within about 150 ns. The core applies
-it at the next slot start, at most 128 advancing cycles later, and
-ACTIVE_CONFIG shows it after the next status transfer. These times are
-estimates from the handshake structure, and only their order is guaranteed.
+arrives within about 150 ns. The core stages it at the next staging point,
+eight advancing cycles before a slot start, and applies it at that slot start,
+at most 136 advancing cycles after it arrives. ACTIVE_CONFIG shows it after the
+next status transfer. The handshake times are estimates from its structure,
+and only their order is guaranteed.
 
 A pair that started before the write completed uses the old value, and a pair
 that starts after ACTIVE_CONFIG shows the new value uses the new one. For a
@@ -754,9 +755,10 @@ Core reset alone
      - ``s_axis_tready`` is low from the fifth edge after ``core_rst_n``
        falls. After the reset it stays low until the core has taken a
        configuration transfer and applied it at a slot start, within about
-       300 ns (one or two handshake rounds and at most one slot, an
-       estimate). Beats accepted in the cycles before the domain entered
-       reset are lost with the buffers. A beat offered in the first cycle
+       300 ns (one or two handshake rounds and at most 136 advancing
+       cycles from arrival to the slot start, an estimate). Beats accepted
+       in the cycles before the domain entered reset are lost with the
+       buffers. A beat offered in the first cycle
        after ``core_rst_n`` ends waits with ``s_axis_tvalid`` high for
        ``s_axis_tready`` and is then taken as sample 0 of its band in a new
        record.
@@ -812,8 +814,8 @@ Register reset alone
        domain leaves reset and carries the register file as it is then, so
        writes completed before it are the only values the core sees. A
        register not rewritten by then takes its reset value in the core at the
-       next slot start, and a changed offset, K or FIT_ENABLE restarts
-       accumulation. A value equal to the one the core applies changes
+       slot start after the next staging point (see Configuration timing),
+       and a changed offset, K or FIT_ENABLE restarts accumulation. A value equal to the one the core applies changes
        nothing.
    * - Status registers
      - They read 0 (ID excepted) from the reset until the next status

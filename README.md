@@ -47,10 +47,6 @@ Open items:
   which does not name the stop flag's two registers; the fan-out check also reads
   `scripts/control_registers_status.txt`, which does. Each has one load.
 
-Closed in release 1.3: a restart applied at a bubble slot waited for the next valid pair, so
-the fit behind a cancelled swap was not made while the source was idle (interface document,
-Fit and taps); and the shift timing left every register below a clock gate unclocked.
-
 ## Releases
 
 Release 1.3 is commit a234a89, recorded in `runs/024_release_1_3.rst`: the flow and

@@ -489,12 +489,12 @@ Slots and bubbles
 -----------------
 
 The pipeline advances in slots of 128 advancing cycles. At each slot start
-the control first applies any configuration that has arrived and then issues a
-valid pair if both bands hold the pair's whole window, or a bubble pair
-otherwise. A bubble flows through the pipeline with valid low, writes nothing
-to the tap or output path, produces no output and is not counted as a valid
-pair. The pipeline therefore never waits on the input and drains on its own at
-the end of a record.
+the control first applies the configuration that it staged eight advancing
+cycles before, and then issues a valid pair if both bands hold the pair's whole
+window, or a bubble pair otherwise. A bubble flows through the pipeline with
+valid low, writes nothing to the tap or output path, produces no output and is
+not counted as a valid pair. The pipeline therefore never waits on the input
+and drains on its own at the end of a record.
 
 Windows and retention
 ---------------------
